@@ -573,6 +573,8 @@ Sizing
 
 The first synthesis counts cells at L = 4, and the count is recorded in the run table. L is then set within 2 to 4 to come nearest the 85,000 instances. If L = 4 is still well off, the planned size is corrected in this specification. The design is neither padded nor cut.
 
+The size target of about 85,000 instances is an estimate and is counted as the placed standard cells without fill and tap cells, so scan flops, clock-tree buffers and repair buffers are included, and the 25 SRAM macros are counted apart. Sign-off reports this figure as its placed cell count. The locked cell limit of the sign-off configuration is a ceiling at twice the planned size, because synthesis settings alone move the count by about half. It is not the size target.
+
 Verification
 ============
 

@@ -52,3 +52,8 @@ macro_mw = { fakeram7_256x32 = 2.0, fakeram_256x64 = 3.0, fakeram7_128x64 = 3.0 
 [[goal]]
 figure = "bench_nz_per_lane_cycle"
 min = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+min = 40100
+max = 42600
