@@ -44,10 +44,10 @@ set_input_delay {*}$fabric -max 400 [get_ports out_credit]
 set_input_delay {*}$fabric -min 0 [get_ports out_credit]
 
 # scan ports
-# The layout deals chains 0 to 2 to the fab_clk flops and chains 3 to 15 to the core_clk flops, so each port is timed on its chain's clock.
-set fab_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+# The layout deals chains 0 to 2 to the fab_clk flops and chains 4 to 15 to the core_clk flops. Chain 3 starts on fab_clk flops and ends on core_clk flops, so each port is timed on the clock of the flop that it meets.
+set fab_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set fab_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set core_scan_in [get_ports {scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_in [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$fabric -max 400 $fab_scan_in
 set_input_delay {*}$fabric -min 0 $fab_scan_in
@@ -57,3 +57,12 @@ set_input_delay {*}$core -max 400 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 450 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+
+# lockup latch
+# scan_en is 0 in functional mode, so the scan input that chain 3's lockup latch drives is never taken. The crossing from fab_clk to core_clk is bounded by one fab_clk period like the others, and has no hold relation. The latch exists once the chains are stitched.
+set lockup_latches [get_cells -quiet {scan_lockup_*}]
+if {[llength $lockup_latches] > 0} {
+  set lockup_loads [get_fanout -from [get_pins -of_objects $lockup_latches -filter "direction == output"] -endpoints_only -flat]
+  set_max_delay 909 -ignore_clock_latency -from $lockup_latches -to $lockup_loads
+  set_false_path -hold -from $lockup_latches -to $lockup_loads
+}

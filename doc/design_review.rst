@@ -2,7 +2,7 @@
 Flathead-CQE design review
 ==========================
 
-The plan was reviewed against the requirements alone by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R11 were found on the plan and findings S1 to S5 on the plan with those fixes. Every fix is part of the Flathead-CQE specification and the Flathead-CQE interface.
+The plan was reviewed against the requirements alone by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R11 were found on the plan and findings S1 to S5 on the plan with those fixes. Finding S6 was found on the change to the scan chains that balances them through a lockup latch, reviewed against the requirements and the plan before the chains were changed. Every fix is part of the Flathead-CQE specification and the Flathead-CQE interface.
 
 The last column names the testbench run (``+test=NAME``) or other check that covers each finding. A finding's coverage is only as good as that run or check. Every one of the twelve bench runs passed in the whole sign-off run on commit 7344f2e, which the run table records, as did the routed timing. The floorplan check passes with the chain balance reported as a listed miss.
 
@@ -95,3 +95,8 @@ The last column names the testbench run (``+test=NAME``) or other check that cov
      - high
      - Each credit counter resets to the receiver's depth, 4 outbound and 16 inbound, and the credit wires only return credits.
      - ``link_reset``
+   * - S6
+     - Balancing the scan chains within 10% makes one chain pass from ``fab_clk`` flops to ``core_clk`` flops through a lockup latch. The functional constraints declare no clock groups, and the scan input's setup and hold checks hold whatever ``scan_en`` is, so the latch's path into a ``core_clk`` scan input would be timed between the two asynchronous clocks, with edges 0.5 ps apart for setup and 5.5 ps for hold. No tree or hold repair meets both. The scan input of chain 3 also moves to ``fab_clk`` in both modes, and the structure check and the scan-shift check need the latch named.
+     - high
+     - A false path in functional mode alone, from ``fab_clk`` through the latch's output to ``core_clk``, with its reason (``scan_en`` is 0, so that scan input is never taken). ``scan_in[3]`` is timed on ``fab_clk`` in both modes. The latch is listed as allowed, the own checks trace chains through exactly one lockup latch on ``fab_clk`` in chain 3 and fail a balance under 10%, and the tester's clock skew and duty cycle are stated in the integration notes.
+     - sign-off timing in both modes at SS and FF, the scan-shift check through all 16 chains, the floorplan and scan target check

@@ -73,4 +73,6 @@ Clocks and resets
 Test
 ====
 
-In scan shift (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 10 ns (100 MHz). There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain. Chains 0 to 2 hold the ``fab_clk`` flops and are shifted by ``fab_clk``, and chains 3 to 15 hold the ``core_clk`` flops and are shifted by ``core_clk``. The scan ports have 3 ns budgets in shift mode. The synchronizer stages are on no chain. ASAP7's scan flop has an inverting output, so each chain inverts its data once for every flop in it. With ``scan_mode`` = 1 the reset ports drive the internal resets directly. In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
+In scan shift (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 10 ns (100 MHz), driven by the tester in phase. Each rising edge of ``core_clk`` must come within 2 ns of the same edge of ``fab_clk`` at the block's pins, with a duty cycle of 40% to 60%. The lockup latch allows about 4.6 ns of difference between the two trees, so this leaves a wide margin.
+
+There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,345 or 1,346 flops each. Chains 0 to 2 hold ``fab_clk`` flops, and chains 4 to 15 hold ``core_clk`` flops. Chain 3 starts with ``fab_clk`` flops, passes one lockup latch on ``fab_clk`` (open while that clock is low) and ends with ``core_clk`` flops. ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[2]`` are timed on ``fab_clk``, and the other scan ports on ``core_clk``. The scan ports have 3 ns budgets in shift mode. The synchronizer stages are on no chain. ASAP7's scan flop has an inverting output, so each chain inverts its data once for every flop in it. The latch neither inverts nor adds a cycle. With ``scan_mode`` = 1 the reset ports drive the internal resets directly. In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.

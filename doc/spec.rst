@@ -274,7 +274,7 @@ Clocks
      - 0.909 ns (1.1 GHz)
      - link registers, credit counters, the link sides of both FIFOs
 
-The two clocks are asynchronous. Only Gray-coded FIFO pointers, the reset synchronizer inputs and the reset handshake of the fabric port cross between them, each through ``cqe_sync``. The ``core_clk`` tree is rooted at its south pin and runs a trunk up the lane band. SRAM clock pins hang on the register tree, not on a separate macro tree. The ``fab_clk`` tree covers only the fabric port.
+The two clocks are asynchronous. Only Gray-coded FIFO pointers, the reset synchronizer inputs and the reset handshake of the fabric port cross between them, each through ``cqe_sync``, with the FIFO words that the pointers qualify. The scan chain that passes from ``fab_clk`` to ``core_clk`` flops through its lockup latch is used in shift mode alone, where both clocks run in phase. The ``core_clk`` tree is rooted at its south pin and runs a trunk up the lane band. SRAM clock pins hang on the register tree, not on a separate macro tree. The ``fab_clk`` tree covers only the fabric port.
 
 Resets
 ======
@@ -346,7 +346,9 @@ Modes
 Scan and clock gating
 =====================
 
-Scan is full, and every flop but the synchronizer stages is on a chain. There are 16 chains, and their lengths are balanced within 10%. A chain stays inside one clock domain, so no lockup latch is needed, and the chains of each domain are in proportion to its flop count. No chain starts or ends on a synchronizer. The chains are stitched by location in the layout, and ``scan_in`` and ``scan_out`` are their ends. ASAP7's scan flop has only an inverted output, so a chain may invert. The design has 4,494 ``fab_clk`` and 16,991 ``core_clk`` scan flops, so three and thirteen chains give lengths of 1,498 and 1,308 flops (0.873), and the balance of 10% is not met. It stands as an open item, since a chain that crossed the domains would need lockup latches.
+Scan is full, and every flop but the synchronizer stages is on a chain. There are 16 chains, and their lengths are balanced within 10%. The chains are stitched by location in the layout, and ``scan_in`` and ``scan_out`` are their ends. No chain starts or ends on a synchronizer. ASAP7's scan flop has only an inverted output, so a chain may invert.
+
+About 4,500 of the 21,500 scan flops are on ``fab_clk``, a share that no whole number of single-clock chains matches: three ``fab_clk`` chains against thirteen ``core_clk`` chains give about 1,500 and 1,310 flops (0.87), and four give 0.79. Every chain therefore takes an equal share of the flops. Chains 0 to 2 hold ``fab_clk`` flops, chains 4 to 15 hold ``core_clk`` flops, and chain 3 holds the last ``fab_clk`` flops followed by ``core_clk`` flops. Between the two parts of chain 3 sits one lockup latch (``DLLx1_ASAP7_75t_R``, RVT), clocked by ``fab_clk`` and open while that clock is low. In shift mode both clocks run at 10 ns in phase. The latch passes the bit that the last ``fab_clk`` flop launched at a rising edge during the following low phase, and the first ``core_clk`` flop takes it at the next rising edge, so the latch adds no shift cycle and tolerates up to about 4.6 ns of difference between the two clock trees. In functional mode ``scan_en`` is 0, and the path through the latch is never taken, so it is excluded from timing in that mode.
 
 Clock gates are ICGs behind ``cqe_clock_gate``, with the test enable on ``scan_en``. They gate idle lanes, the window and accumulator banks, FIFO entries, the combine stages and the configuration registers.
 
@@ -473,7 +475,7 @@ All 426 pins are on the south edge on M5, on tracks clear of the M5 supply strap
      - 17
      - 209.6 to 224.7
 
-Each link stays inside its half of the edge. Scan chains 0 to 2 hold the ``fab_clk`` flops and lie in the west, beside the fabric port.
+Each link stays inside its half of the edge. Scan chains 0 to 2 and the first part of chain 3 hold the ``fab_clk`` flops and lie in the west, beside the fabric port.
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 rails, M2 and M5 to M7 straps, and an M8 and M9 mesh fed at its top pins. The M5 straps reach each macro's M4 supply stripes. For the IR analysis each 256x32 macro draws 2.0 mW and each 256x64 or 128x64 macro 3.0 mW, 59 mW for the 25 macros. The drop limit is 3% per rail.
 

@@ -121,10 +121,10 @@ detailed_placement
 
 # Chains keep the flops that placement gave them, in the order of their clock
 # leaves now: a link between two leaves needs hold buffers for their skew, one
-# within a leaf does not. Buffers left on the old links are dropped.
-set chain_index 0
-while { [$block findInst "scan_in_buffer_$chain_index"] ne "NULL" } {
-  lassign [chain_flops $chain_index] flops repeaters
+# within a leaf does not. Buffers left on the old links are dropped. The mixed
+# chain keeps its fab_clk flops ahead of the lockup latch and its core_clk
+# flops after it.
+proc leaf_groups { flops } {
   set groups [dict create]
   foreach flop $flops {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
@@ -144,33 +144,69 @@ while { [$block findInst "scan_in_buffer_$chain_index"] ne "NULL" } {
     lappend keyed [list [lsort -real -index 2 $placed] [expr { $sum_x / $count }] \
       [expr { $sum_y / $count }]]
   }
-  set by_x [lsort -real -index 1 $keyed]
-  set half [expr { [llength $by_x] / 2 }]
-  set up [lsort -real -index 2 [lrange $by_x 0 [expr { $half - 1 }]]]
-  set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+  return $keyed
+}
+
+proc north_order { groups } {
   set order {}
-  foreach group $up {
+  foreach group [lsort -real -index 2 $groups] {
     foreach flop [lindex $group 0] {
       lappend order [lindex $flop 0]
     }
   }
-  foreach group $down {
+  return $order
+}
+
+proc south_order { groups } {
+  set order {}
+  foreach group [lsort -real -decreasing -index 2 $groups] {
     foreach flop [lsort -real -decreasing -index 2 [lindex $group 0]] {
       lappend order [lindex $flop 0]
     }
   }
+  return $order
+}
+
+set chain_index 0
+while { [$block findInst "scan_in_buffer_$chain_index"] ne "NULL" } {
+  lassign [chain_flops $chain_index] flops repeaters lockups
+  if { [llength $lockups] == 0 } {
+    set by_x [lsort -real -index 1 [leaf_groups $flops]]
+    set half [expr { [llength $by_x] / 2 }]
+    set up [north_order [lrange $by_x 0 [expr { $half - 1 }]]]
+    set down [south_order [lrange $by_x $half end]]
+    set leaves [llength $by_x]
+    set latch ""
+  } else {
+    lassign [lindex $lockups 0] latch ahead
+    set launch [leaf_groups [lrange $flops 0 [expr { $ahead - 1 }]]]
+    set capture [leaf_groups [lrange $flops $ahead end]]
+    set up [north_order $launch]
+    set down [south_order $capture]
+    set leaves [expr { [llength $launch] + [llength $capture] }]
+  }
 
   set out_buffer [$block findInst "scan_out_buffer_$chain_index"]
   set chain_net [[[$block findInst "scan_in_buffer_$chain_index"] findITerm Y] getNet]
-  foreach flop $order {
+  foreach flop $flops {
     [$flop findITerm SI] disconnect
   }
   [$out_buffer findITerm A] disconnect
-  foreach flop $order {
+  foreach flop $up {
+    [$flop findITerm SI] connect $chain_net
+    set chain_net [[$flop findITerm QN] getNet]
+  }
+  if { $latch ne "" } {
+    [$latch findITerm D] disconnect
+    [$latch findITerm D] connect $chain_net
+    set chain_net [[$latch findITerm Q] getNet]
+  }
+  foreach flop $down {
     [$flop findITerm SI] connect $chain_net
     set chain_net [[$flop findITerm QN] getNet]
   }
   [$out_buffer findITerm A] connect $chain_net
+  set order [concat $up $down]
   set repeaters [lsort -unique $repeaters]
   set removed 1
   while { $removed } {
@@ -188,7 +224,7 @@ while { [$block findInst "scan_in_buffer_$chain_index"] ne "NULL" } {
     }
     set repeaters $kept
   }
-  utl::info FLW 9053 "Scan chain $chain_index: [llength $order] flops over [dict size $groups] clock leaves."
+  utl::info FLW 9053 "Scan chain $chain_index: [llength $order] flops over $leaves clock leaves."
   incr chain_index
 }
 write_chain_files

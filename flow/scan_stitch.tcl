@@ -61,37 +61,55 @@ foreach inst [$block getInsts] {
   dict lappend domains $port [list $inst [to_um [$box xCenter]] [to_um [$box yCenter]]]
 }
 
-# Each clock has fixed chain numbers, so that the constraints can time every
-# scan port on the clock of its chain. Three chains of fabric flops against
-# thirteen of core flops is the most even split, and it still misses 10%.
-set shares [dict create fab_clk {0 1 2} core_clk {3 4 5 6 7 8 9 10 11 12 13 14 15}]
-if { [lsort [dict keys $domains]] ne [lsort [dict keys $shares]] } {
-  utl::error FLW 9033 "Scan flops on clocks [dict keys $domains], chains dealt to [dict keys $shares]."
+# Every chain takes an equal share of the flops. The fab_clk flops come
+# first, west to east, so chains 0 to 2 hold fab_clk flops alone, chain 3
+# takes the last of them and then core_clk flops, and chains 4 to 15 hold
+# core_clk flops alone.
+if { [lsort [dict keys $domains]] ne {core_clk fab_clk} } {
+  utl::error FLW 9033 "Scan flops on clocks [dict keys $domains], expected fab_clk and core_clk."
 }
+set dealt {}
+foreach port {fab_clk core_clk} {
+  foreach flop [lsort -real -index 1 [dict get $domains $port]] {
+    lappend dealt [concat $flop $port]
+  }
+}
+set total [llength $dealt]
 
-# Each clock's flops are cut into columns of equal count. A chain runs north
-# through the west half of its column and back south through the east half,
-# so both its ends lie near the south edge.
+# A chain runs north through the west half of its flops and back south
+# through the east half, so both its ends lie near the south edge. The mixed
+# chain runs north through its fab_clk flops and south through its core_clk
+# flops, so the lockup latch sits at its north end.
 set chains [dict create]
-dict for {port flops} $domains {
-  set indices [dict get $shares $port]
-  set count [llength $indices]
-  set by_x [lsort -real -index 1 $flops]
-  set size [llength $by_x]
-  for { set c 0 } { $c < $count } { incr c } {
-    set first [expr { $c * $size / $count }]
-    set last [expr { ($c + 1) * $size / $count - 1 }]
-    set column [lrange $by_x $first $last]
+set mixed {}
+for { set c 0 } { $c < $chain_count } { incr c } {
+  set column [lrange $dealt [expr { $c * $total / $chain_count }] \
+    [expr { ($c + 1) * $total / $chain_count - 1 }]]
+  set launch [lsearch -all -inline -index 3 $column fab_clk]
+  set capture [lsearch -all -inline -index 3 $column core_clk]
+  if { [llength $launch] > 0 && [llength $capture] > 0 } {
+    lappend mixed $c
+    set up [lsort -real -index 2 $launch]
+    set down [lsort -real -decreasing -index 2 $capture]
+  } else {
     set half [expr { [llength $column] / 2 }]
     set up [lsort -real -index 2 [lrange $column 0 [expr { $half - 1 }]]]
     set down [lsort -real -decreasing -index 2 [lrange $column $half end]]
-    set order {}
-    foreach flop [concat $up $down] {
-      lappend order [lindex $flop 0]
-    }
-    dict set chains [lindex $indices $c] $order
   }
+  set order {}
+  foreach flop [concat $up $down] {
+    lappend order [lindex $flop 0]
+  }
+  dict set chains $c $order
 }
+
+# The constraints time scan_in[0] to [3] on fab_clk, scan_out[0] to [2] on
+# fab_clk and the other ports on core_clk, so the mixed chain must be chain 3.
+if { $mixed ne {3} } {
+  utl::error FLW 9035 "Chains $mixed hold flops of both clocks, the constraints expect chain 3 alone."
+}
+set ::lockup_latch DLLx1_ASAP7_75t_R
+set fab_clock_net [[$block findBTerm fab_clk] getNet]
 
 # chains 0 to 7 on the west ports, 8 to 15 on the east ports
 for { set index 0 } { $index < $chain_count } { incr index } {
@@ -107,13 +125,28 @@ for { set index 0 } { $index < $chain_count } { incr index } {
   set chain_net [odb::dbNet_create $block "scan_chain_${index}_head"]
   add_buffer "scan_in_buffer_$index" $in_net $chain_net $x [expr { $y + 2 * $dbu }]
 
+  set previous ""
   foreach flop $order {
+    # The lockup latch is open while fab_clk is low, so the core_clk flop
+    # after it takes the bit that the fab_clk flop launched one edge before,
+    # with half a period of margin against the skew between the two trees.
+    if { $previous ne "" && [clock_port [[$flop findITerm CLK] getNet]] ne [clock_port [[$previous findITerm CLK] getNet]] } {
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_latch] "scan_lockup_$index"]
+      [$latch findITerm D] connect $chain_net
+      [$latch findITerm CLK] connect $fab_clock_net
+      set chain_net [odb::dbNet_create $block "scan_lockup_${index}_q"]
+      [$latch findITerm Q] connect $chain_net
+      set box [$previous getBBox]
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+    }
     [$flop findITerm SI] connect $chain_net
     set output [$flop findITerm QN]
     if { [$output getNet] eq "NULL" } {
       $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
     }
     set chain_net [$output getNet]
+    set previous $flop
   }
 
   # the tie that held scan_out low goes
@@ -137,7 +170,7 @@ global_connect
 set lengths [write_chain_files]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-utl::info FLW 9031 "Scan chains: [llength $lengths], $shortest to $longest flops, [dict size $domains] clocks."
+utl::info FLW 9031 "Scan chains: [llength $lengths], $shortest to $longest flops, [dict size $domains] clocks, lockup latch in chain $mixed."
 if { $shortest < 0.9 * $longest } {
   utl::warn FLW 9032 "Scan chains differ by more than 10%: $shortest to $longest flops."
 }

@@ -358,16 +358,18 @@ proc is_repeater { inst } {
   return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
-# SI pins and scan outputs reached from a net through buffers and inverters
+# SI pins and scan outputs reached from a net through buffers, inverters and
+# lockup latches, each with the latches passed on the way
 proc scan_loads { net } {
   set found {}
-  set queue [list $net]
+  set queue [list [list $net {}]]
   while { [llength $queue] > 0 } {
     set next {}
-    foreach net $queue {
+    foreach entry $queue {
+      lassign $entry net latches
       foreach bterm [$net getBTerms] {
         if { [string match scan_out* [$bterm getName]] } {
-          lappend found [list port [$bterm getName]]
+          lappend found [list port [$bterm getName] $latches]
         }
       }
       foreach iterm [$net getITerms] {
@@ -376,13 +378,15 @@ proc scan_loads { net } {
         }
         set inst [$iterm getInst]
         if { [[$iterm getMTerm] getName] eq "SI" } {
-          lappend found [list flop $inst]
+          lappend found [list flop $inst $latches]
         } elseif { [is_repeater $inst] } {
           foreach output [$inst getITerms] {
             if { [$output isOutputSignal] } {
-              lappend next [$output getNet]
+              lappend next [list [$output getNet] $latches]
             }
           }
+        } elseif { [string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D" } {
+          lappend next [list [[$inst findITerm Q] getNet] [concat $latches [list $inst]]]
         }
       }
     }
@@ -403,6 +407,7 @@ foreach inst $cells {
 set lengths {}
 set domains [dict create]
 set chained 0
+set lockup_latches 0
 for { set index 0 } { $index < $chain_count } { incr index } {
   set port [$block findBTerm "scan_in\[$index\]"]
   if { $port eq "NULL" } {
@@ -412,26 +417,39 @@ for { set index 0 } { $index < $chain_count } { incr index } {
   set loads [scan_loads [$port getNet]]
   set length 0
   set clocks {}
-  set last ""
+  set lockups {}
   while { [llength $loads] == 1 && [lindex $loads 0 0] eq "flop" } {
     set flop [lindex $loads 0 1]
     incr length
-    set clocks [lsort -unique [concat $clocks [clock_port [[$flop findITerm CLK] getNet]]]]
-    set last $flop
+    set clock [clock_port [[$flop findITerm CLK] getNet]]
+    foreach latch [lindex $loads 0 2] {
+      lappend lockups [list $latch [lindex $clocks end] $clock [clock_port [[$latch findITerm CLK] getNet]]]
+    }
+    if { [lindex $clocks end] ne $clock } {
+      lappend clocks $clock
+    }
     set loads [scan_loads [[$flop findITerm QN] getNet]]
     if { $length > $scan_flops } {
       break
     }
   }
-  if { [llength $loads] != 1 || [lindex $loads 0 1] ne "scan_out\[$index\]" } {
+  if { [llength $loads] != 1 || [lindex $loads 0 1] ne "scan_out\[$index\]" || [llength [lindex $loads 0 2]] > 0 } {
     fail "chain $index from scan_in\[$index\] does not end alone at scan_out\[$index\] after $length flops"
     continue
   }
-  if { [llength $clocks] != 1 } {
-    fail "chain $index crosses clocks: $clocks"
+  # one clock, or fab_clk flops, a lockup latch on fab_clk, and core_clk flops
+  if { [llength $clocks] == 1 && [llength $lockups] == 0 } {
+    set domain [lindex $clocks 0]
+  } elseif { $clocks eq {fab_clk core_clk} && [llength $lockups] == 1 \
+      && [lrange [lindex $lockups 0] 1 3] eq {fab_clk core_clk fab_clk} } {
+    set domain "fab_clk>core_clk"
+    incr lockup_latches
+  } else {
+    fail "chain $index passes clocks $clocks with lockup latches [lmap entry $lockups { list [[lindex $entry 0] getName] from [lindex $entry 1] to [lindex $entry 2] on [lindex $entry 3] }]"
+    continue
   }
   lappend lengths $length
-  dict lappend domains [lindex $clocks 0] $index
+  dict lappend domains $domain $index
   incr chained $length
 }
 if { [llength $lengths] == $chain_count } {
@@ -453,11 +471,11 @@ if { [llength $lengths] == $chain_count } {
   } else {
     met chain_balance "chains within 10%"
   }
-  set planned [dict create fab_clk {0 1 2} core_clk {3 4 5 6 7 8 9 10 11 12 13 14 15}]
+  set planned [dict create fab_clk {0 1 2} fab_clk>core_clk {3} core_clk {4 5 6 7 8 9 10 11 12 13 14 15}]
   if { [lsort -stride 2 [dict get $domains]] ne [lsort -stride 2 $planned] } {
     fail "chains by clock are [dict get $domains], the constraints time them as $planned"
   } else {
-    pass "chains 0 to 2 on fab_clk and 3 to 15 on core_clk, as the constraints time their ports"
+    pass "chains 0 to 2 on fab_clk, 3 from fab_clk to core_clk through a lockup latch and 4 to 15 on core_clk, as the constraints time their ports"
   }
 }
 

@@ -2,10 +2,13 @@ include = "signoff/cqe.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+variant = "base"
+
 [files]
 synth = "build/synth/cqe.v"
-def = "build/flow/results/asap7/cqe/base/6_final.def"
-gds = "build/flow/results/asap7/cqe/base/6_final.gds"
+def = "build/flow/results/asap7/cqe/$variant/6_final.def"
+gds = "build/flow/results/asap7/cqe/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -67,6 +70,11 @@ reason = "inbound FIFO words, read into the head register only after the synchro
 scheme = "qualified"
 from = ["u_fabric_port.u_outbound.g_entry*.word"]
 reason = "outbound FIFO words, read into the link register only after the synchronized write pointer has passed them"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_3"]
+reason = "lockup latch of scan chain 3 between its fab_clk and core_clk flops, open while fab_clk is low; it drives only a scan input"
 
 [[allow]]
 what = "unread_input"
