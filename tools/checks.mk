@@ -52,3 +52,10 @@ xcheck: $(XCHECK_NETLIST) $(CHECKS_DIR)/lvt_cells.v
 		$(SYNTH_RTL) sim/ICGx1_ASAP7_75t_R.v $(CHECKS_MACRO_MODELS)
 	CHECKS_THREADS=$(CHECKS_THREADS) tools/xcheck.sh netlist $(CHECKS_DIR)/xcheck \
 		$(CHECKS_NETLIST_MODELS) $(XCHECK_NETLIST)
+
+# every gated clock rises only with its source clock, on the RTL in three bench runs
+GATE_EDGE_RUNS := workload core_reset limits
+
+.PHONY: gate-edge
+gate-edge:
+	CHECKS_THREADS=$(CHECKS_THREADS) bash tools/gate_edge.sh $(CHECKS_DIR)/gate_edge $(GATE_EDGE_RUNS)

@@ -82,14 +82,14 @@ flow-check: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
 
 flow-picture: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PICTURE=$(FLOW_WORK)/$(FLOW_VARIANT)/placed.png \
-		openroad -exit -no_init scripts/layout_picture.tcl
+		FLOW_PICTURE_RESOLUTION=0.25 openroad -exit -no_init scripts/layout_picture.tcl
 
-# the README's picture, from the routed DEF
+# the README's picture, from the routed DEF, with the signal wires on M4 and M5
 .PHONY: flow-picture-final
 flow-picture-final:
 	test -s $(FLOW_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_PICTURE=$(abspath doc/layout.png) \
-		openroad -exit -no_init scripts/layout_picture.tcl
+		FLOW_PICTURE_RESOLUTION=0.28 FLOW_PICTURE_LAYERS="M4 M5" openroad -exit -no_init scripts/layout_picture.tcl
 
 # Hand-off views, one corner a session: Liberty, the clock-pin slew and the
 # parasitics of each corner, the abstract, the threshold mix of the final

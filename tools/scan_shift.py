@@ -21,7 +21,9 @@ def plain(name):
 def kind_of(master):
     if master.startswith("SDFH"):
         return "scan"
-    if re.match(r"(DFF|DHL|DLL)", master):
+    if master.startswith("DLL"):
+        return "latch"
+    if re.match(r"(DFF|DHL)", master):
         return "flop"
     if re.match(r"(BUF|HB)", master):
         return "buffer"
@@ -77,28 +79,33 @@ class Netlist:
     def kind(self, name):
         return kind_of(self.master[name])
 
-    # scan inputs and scan_out ports that a net reaches through buffers
+    # scan inputs and scan_out ports that a net reaches through buffers and
+    # lockup latches
     def reach(self, net):
         found = []
-        front = [(net, 0)]
+        front = [(net, 0, ())]
         seen = set()
         while front:
-            net, inversions = front.pop()
+            net, inversions, latches = front.pop()
             if net in seen:
                 continue
             seen.add(net)
             for port in [net] + self.port_of.get(net, []):
                 match = re.fullmatch(r"scan_out\[(\d+)\]", port)
                 if match:
-                    found.append(("out", int(match.group(1)), inversions))
+                    found.append(("out", int(match.group(1)), inversions, latches))
             for name, pin in self.loads.get(net, []):
                 kind = self.kind(name)
                 if kind == "scan" and pin == "SI":
-                    found.append(("flop", name, inversions))
+                    found.append(("flop", name, inversions, latches))
                 elif kind in ("buffer", "inverter") and pin == "A":
                     output = self.pins[name].get("Y")
                     if output:
-                        front.append((output, inversions + (kind == "inverter")))
+                        front.append((output, inversions + (kind == "inverter"), latches))
+                elif kind == "latch" and pin == "D":
+                    output = self.pins[name].get("Q")
+                    if output:
+                        front.append((output, inversions, latches + (name,)))
         return found
 
     # clock port behind a clock pin, through buffers, inverters and clock gates
@@ -128,9 +135,12 @@ class Netlist:
         return port
 
 
+# flops of a chain in shift order, its inversions, its lockup latches with the
+# number of flops ahead of each, and what broke the trace
 def trace(netlist, index):
     order = []
     inversions = 0
+    lockups = []
     net = f"scan_in[{index}]"
     visited = set()
     while True:
@@ -138,25 +148,47 @@ def trace(netlist, index):
         flops = [t for t in targets if t[0] == "flop"]
         outs = [t for t in targets if t[0] == "out"]
         if len(flops) == 1 and not outs:
-            _, name, extra = flops[0]
+            _, name, extra, latches = flops[0]
             if name in visited:
-                return order, inversions, f"loops back to {name}"
+                return order, inversions, lockups, f"loops back to {name}"
             visited.add(name)
+            lockups += [(latch, len(order)) for latch in latches]
             order.append(name)
             inversions += extra
             net = netlist.pins[name].get("QN")
             if not net:
-                return order, inversions, f"{name} drives nothing"
+                return order, inversions, lockups, f"{name} drives nothing"
         elif not flops and len(outs) == 1:
-            _, port, extra = outs[0]
+            _, port, extra, latches = outs[0]
             inversions += extra
+            lockups += [(latch, len(order)) for latch in latches]
             if port != index:
-                return order, inversions, f"ends at scan_out[{port}]"
-            return order, inversions, ""
+                return order, inversions, lockups, f"ends at scan_out[{port}]"
+            return order, inversions, lockups, ""
         elif not targets:
-            return order, inversions, f"ends after {len(order)} flops at net {net}"
+            return order, inversions, lockups, f"ends after {len(order)} flops at net {net}"
         else:
-            return order, inversions, f"branches after {len(order)} flops at net {net}"
+            return order, inversions, lockups, f"branches after {len(order)} flops at net {net}"
+
+
+# A chain holds one clock's flops, or fab_clk flops, one lockup latch on
+# fab_clk that opens while that clock is low, and then core_clk flops.
+def chain_clock(netlist, flops, lockups):
+    clocks = [netlist.clock_port(netlist.pins[name].get("CLK", "")) for name in flops]
+    runs = [clock for position, clock in enumerate(clocks) if position == 0 or clocks[position - 1] != clock]
+    if not lockups:
+        if len(runs) == 1 and runs[0]:
+            return runs[0], ""
+        return None, f"flops on clocks {runs} without a lockup latch"
+    if len(lockups) > 1:
+        return None, f"{len(lockups)} lockup latches"
+    latch, ahead = lockups[0]
+    latch_clock = netlist.clock_port(netlist.pins[latch].get("CLK", ""))
+    if runs != ["fab_clk", "core_clk"] or clocks[ahead - 1] != "fab_clk" or clocks[ahead] != "core_clk":
+        return None, f"lockup latch {latch} after {ahead} flops, chain clocks {runs}"
+    if latch_clock != "fab_clk":
+        return None, f"lockup latch {latch} on clock '{latch_clock}', not on the launching fab_clk"
+    return "fab_clk>core_clk", ""
 
 
 def read_summary(path):
@@ -210,25 +242,27 @@ def main():
         faults.append(f"order file lists chains {sorted(order)}")
 
     chained = set()
+    latched = set()
     traced = {}
     for index in range(CHAINS):
-        flops, inversions, fault = trace(netlist, index)
+        flops, inversions, lockups, fault = trace(netlist, index)
         traced[index] = flops
         chained.update(flops)
+        latched.update(latch for latch, _ in lockups)
         expected = summary.get(index)
         if fault:
             faults.append(f"chain {index}: {fault}")
         if inversions % 2:
             faults.append(f"chain {index}: {inversions} inverters between its flops")
-        clocks = {netlist.clock_port(netlist.pins[name].get("CLK", "")) for name in flops}
-        if len(clocks) > 1 or "" in clocks:
-            faults.append(f"chain {index}: flops on clocks {sorted(clocks)}")
+        clock, problem = chain_clock(netlist, flops, lockups)
+        if problem:
+            faults.append(f"chain {index}: {problem}")
         if expected is None:
             continue
         if len(flops) != expected["flops"]:
             faults.append(f"chain {index}: {len(flops)} flops in the netlist, {expected['flops']} in the summary")
-        if clocks != {expected["clock"]}:
-            faults.append(f"chain {index}: clock {sorted(clocks)} in the netlist, {expected['clock']} in the summary")
+        if clock != expected["clock"]:
+            faults.append(f"chain {index}: clock {clock} in the netlist, {expected['clock']} in the summary")
         if flops and (flops[0] != expected["first"] or flops[-1] != expected["last"]):
             faults.append(f"chain {index}: ends {flops[0]} and {flops[-1]} differ from the summary")
         if index in order and flops != order[index]:
@@ -240,6 +274,9 @@ def main():
     plain_flops = [name for name in netlist.master if netlist.kind(name) == "flop"]
     unchained = [name for name in scan_flops if name not in chained]
     unscanned = [name for name in plain_flops if not SYNC_STAGE.search(name)]
+    stray_latches = [name for name in netlist.master if netlist.kind(name) == "latch" and name not in latched]
+    if stray_latches:
+        faults.append(f"{len(stray_latches)} latches that are no chain's lockup latch, such as {stray_latches[0]}")
     if unchained:
         faults.append(f"{len(unchained)} scan flops on no chain, such as {unchained[0]}")
     if unscanned:
@@ -267,10 +304,10 @@ def main():
 
     # lengths and balance
     lines.append("")
-    lines.append(f"{'chain':>5}  {'clock':<8}  {'flops':>5}  shift")
+    lines.append(f"{'chain':>5}  {'clock':<16}  {'flops':>5}  shift")
     for index in range(CHAINS):
         clock = summary.get(index, {}).get("clock", "?")
-        lines.append(f"{index:>5}  {clock:<8}  {lengths[index]:>5}  {verdicts.get(str(index), 'no result')}")
+        lines.append(f"{index:>5}  {clock:<16}  {lengths[index]:>5}  {verdicts.get(str(index), 'no result')}")
     shortest = min(lengths)
     longest = max(lengths)
     balance = shortest / longest
