@@ -216,7 +216,13 @@ Combine and quotient
 
 The combine unit pops the L row FIFOs in row order (lane 0, 1, up to L - 1, then lane 0 again), so rows are combined in index order. It is sized with the lanes for L/8 rows a cycle, one row every two cycles at L = 4. Six pipelined M31 multipliers form the multiset products and the constant products of e[r] in those two cycles, and two more form gamma^(r mod 32) e[r], which is added to the group sum S_g. At L = 2 the unit has half of each, and L = 3 is built as L = 4. At the end of each group of 32 rows a shared multiplier forms H_g S_g, adds it to the point sum and steps H_(g+1) = H_g gamma^32. At the end of the pass it multiplies by Zinv_k and writes Q_k, in canonical form, into the outbound FIFO.
 
-The table SRAM has one port, and a row's weight is two words, so at L = 4 the row rate uses the whole port. gamma^32 is held in a register for the pass, and Zinv_k is read once a pass. Table writes from the decoder use the same port and come only between passes.
+The table SRAM has one port, and a row's weight is two words, so at L = 4 the row rate uses the whole port. The port is enabled only for these accesses:
+
+- a write of each table word that the decoder takes, one a cycle and only between passes,
+- three reads in consecutive cycles when a pass starts, of words 64 and 65 (gamma^32) and word 66 + k/2 (Zinv_k), which are held in registers for the pass,
+- two reads in consecutive cycles for each row r, of words 2j and 2j + 1 with j = r mod 32, in the row's two ops.
+
+The enable is low in every other cycle, also between passes and while the combine unit waits for rows. The first row's reads come at least five cycles after the last constant, and the next pass starts only after the result has left, so two reads in consecutive cycles are always successive words of one of these sequences: 2j then 2j + 1, 2j + 1 then the next row's 2j + 2 (word 63 then word 0), 64 then 65, or 65 then 66 + k/2. A reset only removes accesses from the schedule and never joins two of them. The table SRAM's simulation model checks this rule from the first table beat on, which is four writes of successive words in consecutive cycles, and a read that breaks it fails the testbench run.
 
 When a result and a status beat are ready in one cycle, the output arbiter writes the result first.
 

@@ -80,3 +80,60 @@ reason = "lockup latch of scan chain 3 between its fab_clk and core_clk flops, o
 what = "unread_input"
 names = ["in_data[191]"]
 reason = "bit 191 is ignored in every beat: header bits 239:172 are unused, it is bit 63 of table word 2, bit 31 of witness element 5 and bit 63 of slot 2, so synthesis removes its register"
+
+# faults of the own checks
+# make -o keeps the netlist and the layout as built, so that a check runs on
+# them and a patched source remakes nothing
+[[fault]]
+name = "slvt_synthesized"
+build = "python3 tests/faults/slvt_cell.py build/synth/cqe.v"
+command = "make -B -o build/synth/cqe.v vtmix"
+says = "FAIL 1 SLVT instances"
+needs = ["build/synth/cqe.v"]
+
+[[fault]]
+name = "slvt_routed"
+build = "python3 tests/faults/slvt_cell.py build/flow/results/asap7/cqe/$variant/6_final.def"
+command = "make flow-vtmix FLOW_VARIANT=$variant"
+says = "FAIL 1 SLVT instances, such as clkbuf_"
+needs = ["build/flow/results/asap7/cqe/$variant/6_final.v", "build/flow/results/asap7/cqe/$variant/6_final.def"]
+
+[[fault]]
+name = "broken_chain"
+build = "python3 tests/faults/break_chain.py build/flow/results/asap7/cqe/$variant/6_final.v build/flow/reports/asap7/cqe/$variant/scan_chains.csv build/flow/reports/asap7/cqe/$variant/scan_order.csv"
+command = "make scan-shift FLOW_VARIANT=$variant LAYOUT_NETLIST=build/flow/results/asap7/cqe/$variant/6_final.v CHECKS_THREADS=1"
+says = "ends after"
+needs = ["build/flow/results/asap7/cqe/$variant/6_final.v", "build/flow/reports/asap7/cqe/$variant/scan_order.csv"]
+
+[[fault]]
+name = "credit_reset"
+patch = "tests/faults/credit_reset.patch"
+command = "make -o build/synth/cqe.v xcheck CHECKS_THREADS=1"
+says = "unknown control samples"
+needs = ["build/synth/cqe.v"]
+
+[[fault]]
+name = "north_pin"
+build = "make flow-placed-def FLOW_VARIANT=$variant FLOW_THREADS=1 && python3 tests/faults/north_pin.py build/flow/$variant/placed.def"
+command = "make flow-check FLOW_VARIANT=$variant FLOW_THREADS=1"
+says = "is not on the south edge"
+needs = ["build/flow/results/asap7/cqe/$variant/3_place.odb", "build/flow/$variant/placed.def"]
+
+[[fault]]
+name = "unmatched_exception"
+patch = "tests/faults/sdc_no_match.patch"
+command = "make -o flow-final flow-route-check FLOW_VARIANT=$variant FLOW_THREADS=1"
+says = "FAIL cqe:sdc:matches/func: matches nothing"
+needs = ["build/flow/results/asap7/cqe/$variant/6_final.odb", "build/flow/results/asap7/cqe/$variant/6_final.spef"]
+
+[[fault]]
+name = "case_value"
+patch = "tests/faults/case_value.patch"
+command = "make model"
+says = "case check: window_out.hex differs"
+
+[[fault]]
+name = "inverted_gate_clock"
+patch = "tests/faults/inverted_gate_clock.patch"
+command = "make gate-edge CHECKS_THREADS=1"
+says = "without a source clock edge"
