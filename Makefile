@@ -3,6 +3,7 @@
 
 include tools/synth.mk
 -include tools/flow.mk
+include tools/handoff.mk
 
 # reference model: the committed cases must match it
 .PHONY: model
@@ -26,7 +27,22 @@ cts: flow-cts
 route: flow-route
 final: flow-final
 views: flow-views
-signoff: flow-signoff scan-shift xcheck
+
+# the hand-off set for chip integration, in build/handoff
+.PHONY: handoff
+handoff: handoff-set
+
+# Sign-off from a clean checkout: the hand-off set, the own checks of the
+# layout and the netlists, then the whole sign-off run. Every step runs, and
+# any failure fails the target at the end.
+SIGNOFF_STEPS := handoff flow-check flow-route-check scan-shift xcheck gate-edge flow-signoff-run
+
+signoff:
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # everything that runs on each landing; the last line counts the steps
 ci:

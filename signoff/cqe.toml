@@ -81,6 +81,19 @@ what = "unread_input"
 names = ["in_data[191]"]
 reason = "bit 191 is ignored in every beat: header bits 239:172 are unused, it is bit 63 of table word 2, bit 31 of witness element 5 and bit 63 of slot 2, so synthesis removes its register"
 
+# committed hand-off views, written by make views
+[[rebuilt]]
+committed = "views/cqe.lef"
+built = "build/flow/results/asap7/cqe/$variant/views/cqe.lef"
+
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built = "build/flow/results/asap7/cqe/$variant/views/pin_order.csv"
+
+[[rebuilt]]
+committed = "views/cqe_*.lib"
+built = "build/flow/results/asap7/cqe/$variant/views/cqe_*.lib"
+
 # faults of the own checks
 # make -o keeps the netlist and the layout as built, so that a check runs on
 # them and a patched source remakes nothing
@@ -137,3 +150,10 @@ name = "inverted_gate_clock"
 patch = "tests/faults/inverted_gate_clock.patch"
 command = "make gate-edge CHECKS_THREADS=1"
 says = "without a source clock edge"
+
+[[fault]]
+name = "handoff_sdc_renamed_port"
+build = "sed -i 's/get_ports {in_credit}/get_ports {in_credits}/' build/handoff/cqe_func.sdc"
+command = "make handoff-sdc-check"
+says = "HANDOFF SDC CHECK FAILED"
+needs = ["build/handoff/cqe_func.sdc", "build/handoff/cqe_shift.sdc", "build/handoff/cqe.v", "build/handoff/cqe_slow.spef"]
