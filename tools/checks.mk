@@ -53,6 +53,61 @@ xcheck: $(XCHECK_NETLIST) $(CHECKS_DIR)/lvt_cells.v
 	CHECKS_THREADS=$(CHECKS_THREADS) tools/xcheck.sh netlist $(CHECKS_DIR)/xcheck \
 		$(CHECKS_NETLIST_MODELS) $(XCHECK_NETLIST)
 
+# worst paths of the signed-off layout, one timer session a mode and corner
+WORST_DIR := build/worst-paths
+WORST_THREADS := 4
+WORST_SIGNOFF ?= build/signoff/cqe
+WORST_NETLIST ?= $(WORST_SIGNOFF)/layout/final.v
+WORST_SPEF_DIR ?= $(WORST_SIGNOFF)/parasitics
+WORST_SIGNOFF_JSON ?= $(WORST_SIGNOFF)/report.json
+WORST_TOLERANCE_PS ?= 5
+WORST_SESSIONS := func_SS func_FF shift_FF shift_SS
+WORST_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+WORST_MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+
+# The constraints are read from the copies that the views keep beside the
+# layout, so edits in constraints/ after the layout do not reach these tables.
+WORST_SDC_DIR ?= $(FLOW_VIEWS)
+
+worst_libs = $(foreach vt,RVT LVT,$(addprefix $(WORST_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(WORST_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(foreach macro,$(WORST_MACROS),$(WORST_LIB_DIR)/$(macro).lib)
+worst_mode = $(word 1,$(subst _, ,$(1)))
+worst_corner = $(word 2,$(subst _, ,$(1)))
+
+# The kit puts a condition on the enable into the clock gates' clock-to-output
+# arcs. Under case analysis the timer takes it as a state and cuts the clock
+# behind every gate whose enable is held low, so the registers behind it lose
+# their checks. The copies drop the condition, as the sign-off's libraries do.
+WORST_GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
+
+$(WORST_DIR)/liberty/%.lib: $(WORST_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	grep -q '$(WORST_GATE_CONDITION)' $<
+	sed '/^ *$(WORST_GATE_CONDITION)$$/d' $< > $@
+	! grep -q '$(WORST_GATE_CONDITION)' $@
+
+.SECONDEXPANSION:
+$(WORST_DIR)/%.rpt: scripts/worst_paths.tcl $(WORST_NETLIST) $(WORST_SIGNOFF_JSON) \
+		$(WORST_SPEF_DIR)/$$(call worst_corner,$$*).spef $(WORST_SDC_DIR)/$$(call worst_mode,$$*).sdc \
+		$(foreach vt,RVT LVT,$(WORST_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$$(call worst_corner,$$*)_nldm_220123.lib)
+	mkdir -p $(@D)
+	rm -f $@
+	WORST_MODE=$(call worst_mode,$*) WORST_CORNER=$(call worst_corner,$*) \
+	WORST_CHECK=$(if $(filter SS,$(call worst_corner,$*)),setup,hold) \
+	WORST_PER_CLOCK=$(if $(filter func_SS,$*),10,$(if $(filter shift_SS,$*),5,0)) WORST_COUNT=5 \
+	WORST_LIBS="$(call worst_libs,$(call worst_corner,$*))" WORST_TOP=cqe WORST_NETLIST=$(WORST_NETLIST) \
+	WORST_SPEF=$(WORST_SPEF_DIR)/$(call worst_corner,$*).spef WORST_SDC=$(WORST_SDC_DIR)/$(call worst_mode,$*).sdc \
+	WORST_SIGNOFF_JSON=$(WORST_SIGNOFF_JSON) WORST_TOLERANCE_PS=$(WORST_TOLERANCE_PS) WORST_REPORT=$@ \
+		sta -no_init -no_splash -threads $(WORST_THREADS) -exit scripts/worst_paths.tcl > $(WORST_DIR)/$*.log 2>&1 \
+		|| { tail -5 $(WORST_DIR)/$*.log; exit 1; }
+	test -s $@
+
+.PHONY: worst-paths
+worst-paths: $(addprefix $(WORST_DIR)/,$(addsuffix .rpt,$(WORST_SESSIONS)))
+	cat $^ > $(WORST_DIR)/tables.rst
+	grep -h '^Worst .* slack' $^
+
 # every gated clock rises only with its source clock, on the RTL in three bench runs
 GATE_EDGE_RUNS := workload core_reset limits
 
