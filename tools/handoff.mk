@@ -105,13 +105,14 @@ handoff-collect:
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def --out $(HANDOFF_DIR)/vt_mix_layout.txt > /dev/null
 	tail -n 1 $(HANDOFF_DIR)/vt_mix_*.txt
 
-# manifest: every file with its size and checksum, and the commit of the build
+# manifest: every file with its size and checksum, and the commit of the build.
+# build/ may link outside the checkout, so git is asked from the project's root.
 .PHONY: handoff-manifest
 handoff-manifest:
-	cd $(HANDOFF_DIR) && { \
-	  echo "cqe hand-off set, built from commit $$(git rev-parse HEAD)"; \
-	  if [ -n "$$(git status --porcelain)" ]; then echo 'the work tree had uncommitted changes:'; \
-	    git status --porcelain | sed 's/^/  /'; else echo 'the work tree was clean'; fi; \
+	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) && cd $(HANDOFF_DIR) && { \
+	  echo "cqe hand-off set, built from commit $$commit"; \
+	  if [ -n "$$changes" ]; then echo 'the work tree had uncommitted changes:'; \
+	    echo "$$changes" | sed 's/^/  /'; else echo 'the work tree was clean'; fi; \
 	  echo; printf '%-22s %12s  %s\n' file bytes sha256; \
 	  for file in $$(ls | grep -vx MANIFEST.txt); do \
 	    printf '%-22s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done; \
