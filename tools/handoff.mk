@@ -46,7 +46,7 @@ handoff-sdc:
 .PHONY: handoff-sdc-check
 handoff-sdc-check:
 	mkdir -p $(HANDOFF_WORK)
-	$(foreach m,$(HANDOFF_MODES),CQE_SDC=$(HANDOFF_DIR)/cqe_$(m).sdc CQE_NETLIST=$(HANDOFF_DIR)/cqe.v \
+	@$(foreach m,$(HANDOFF_MODES),CQE_SDC=$(HANDOFF_DIR)/cqe_$(m).sdc CQE_NETLIST=$(HANDOFF_DIR)/cqe.v \
 		CQE_SPEF=$(HANDOFF_DIR)/cqe_slow.spef CQE_LIBS="$(HANDOFF_CHECK_LIBS)" CQE_CLOCKS="$(HANDOFF_CLOCKS)" \
 		CQE_VERDICT=$(HANDOFF_DIR)/sdc_check_$(m).txt \
 		sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/check_sdc.tcl \
