@@ -4,38 +4,46 @@ Flathead-CQE integration notes
 
 Flathead-CQE is handed to the chip top as one hard block, ``cqe``, closed flat in ASAP7 with RVT and LVT cells only. The accelerator places sixteen copies beside its transform and commitment engines. Each copy faces the fabric stop below it, and every signal pin is on the south edge. This note gives what the chip top needs to place, connect, time and test the block. Packet formats and port behaviour are in the Flathead-CQE interface, and the design itself is in the Flathead-CQE specification.
 
-Hand-off views
-==============
+Figures in this note come from the whole sign-off run of release 1.0 and from the hand-off set of the same build, as the README's targets table names them.
 
-``make views`` builds every view from a clean checkout. Nothing in this list is committed, since each one is rebuilt from the RTL, the constraints and the layout scripts.
+Hand-off set
+============
+
+``make handoff`` builds the set from a clean checkout, through synthesis, the layout and ``make views``, into ``build/handoff``. ``MANIFEST.txt`` there gives the size and SHA-256 of every file, the commit that it was built from and whether the work tree was clean. The pin order, the LEF abstract and the Liberty views are also committed in ``views/``, and every sign-off run checks that a fresh build equals them.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the routed block with the kit's cells and the SRAM macros' abstracts merged in
-   * - LEF abstract
-     - outline, signal pins on M5, supply pins on M9, obstructions on M1 to M7
-   * - Liberty
-     - one file for each corner (SS, TT and FF), each written in a session that loads that corner alone, from constraints without the ports' driving cell
-   * - netlist
-     - the final Verilog netlist, with scan chains and the clock tree
-   * - SPEF
-     - parasitics of the routed block for each corner
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with ``constraints/common.tcl``
-   * - pin order
-     - every pin with its edge, layer and position, in the layout's reports as ``pin_order.csv``
-   * - Vt-mix reports
-     - instance counts by threshold flavour for the synthesized netlist, the final netlist and the routed database
+   * - ``cqe.odb``, ``cqe.def``
+     - the routed database and its DEF
+   * - ``cqe.gds``
+     - the routed block with the kit's cells merged in. The SRAM macros are abstracts without layout.
+   * - ``cqe.lef``
+     - the abstract: outline, signal pins on M5, supply pins on M9, obstructions on M1 to M9
+   * - ``cqe_slow.lib``, ``cqe_typ.lib``, ``cqe_fast.lib``
+     - timing views at SS, TT and FF, each written in a session that loads its corner alone, from constraints without the ports' driving cell
+   * - ``cqe.v``
+     - the final netlist, with the scan chains, the lockup latch and the clock tree
+   * - ``cqe_slow.spef``, ``cqe_typ.spef``, ``cqe_fast.spef``
+     - parasitics of the routed block. The kit has one set of extraction rules, so the three files are equal.
+   * - ``cqe_func.sdc``, ``cqe_shift.sdc``
+     - standalone constraints of each mode, described below
+   * - ``pin_order.csv``
+     - every signal pin with its order, layer, position and edge
+   * - ``vt_mix_synth.txt``, ``vt_mix_final.txt``, ``vt_mix_layout.txt``
+     - instance counts by threshold flavour of the synthesized netlist, the final netlist and the routed DEF, fill, tap, clock-tree and hold cells included
+   * - ``clock_report.txt``
+     - insertion delay, skew and clock-pin slew of each clock at SS, TT and FF
+   * - ``sdc_check_func.txt``, ``sdc_check_shift.txt``
+     - the verdict of the standalone constraints' check
 
 Placement and pins
 ==================
 
-The outline is a rectangle of 226.80 um by 181.44 um, 1.25 wide to 1 high, with the core 2.16 um inside the die on every side. It must be placed with its south edge facing the fabric stop, in R0 or MY. MY mirrors the pin order along the edge, which the stop's wiring must then follow.
+The outline is a rectangle of 226.80 um by 181.44 um, 1.25 wide to 1 high, with the core 2.16 um inside the die on every side. It must be placed with its south edge facing the fabric stop, in R0 or MY. MY mirrors the pin order along the edge, which the stop's wiring must then follow. No cell of the block lies in the 2.16 um margin, so the chip top needs no halo beyond the outline, and neighbouring blocks may abut it on the east, west and north edges.
 
 All signal pins are on M5 on the south edge, on tracks clear of the M5 supply straps. Buses run in ascending bit order from west to east.
 
@@ -56,19 +64,48 @@ All signal pins are on M5 on the south edge, on tracks clear of the M5 supply st
    * - test, east end
      - ``scan_in[15:8]``, ``scan_out[15:8]``, ``scan_mode``
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only the supply mesh, so the chip top may route over the block on M8 and above only where it keeps clear of the M9 supply straps.
+Signals use M1 to M7 inside the block, and the abstract blocks M1 to M7 over the whole outline. M8 and M9 carry the block's supply mesh over the whole outline, so chip-top signals must route around the block.
 
 Supplies
 ========
 
-The block has one supply pair, VDD and VSS. The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a pitch of 10.8 um, and the chip top connects to them from above. The mesh runs down through M8, M7, M6 and M5 to the M2 and M1 rails, and M5 straps land on each SRAM's M4 supply stripes. The static drop limit of 3% for each rail is shared between the chip top and the block, because their drops add. The block's own share is reported by the sign-off run with the macros' power of the requirements (2.0 mW for each 256x32 macro, 3.0 mW for each 256x64 and 128x64 macro) and the workload's activity.
+The block has one supply pair, VDD and VSS. The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a pitch of 10.8 um, and the chip top connects to them from above. The mesh runs down through M8, M7, M6 and M5 to the M2 and M1 rails, and M5 straps land on each SRAM's M4 supply stripes.
 
-Clocks and resets
-=================
+The static drop limit of 3% for each rail is shared between the chip top and the block, because their drops add. The sign-off run measures the block's own share with every M9 strap fed, the macros' power of the requirements (2.0 mW for each 256x32 macro, 3.0 mW for each 256x64 and 128x64 macro) and the workload's activity: 0.91% on VDD and on VSS in run 004, and the release figure in the README. The chip top's grid and bumps may therefore drop about 2.0% of the supply at the block's M9 straps.
 
-``core_clk`` (0.952 ns) and ``fab_clk`` (0.909 ns) are asynchronous to each other, and every crossing between them is inside the block. Both trees are rooted at their south pins. The fabric clock tree covers only the fabric port near the south edge. The link ports are registered on ``fab_clk`` at the pins, and their budgets count from the mean clock arrival at those registers: 400 ps of input delay and 450 ps of output delay against the fabric clock, with a BUFx2 driver and a 4 fF load. The chip top must balance its ``fab_clk`` to the block's pin with the fabric stop's clock, because the budgets assume it.
+Clocks
+======
 
-``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous, and each is synchronized inside. Their minimum lengths, the wait after ``fab_rst_n`` before the first inbound beat, and what each reset does alone are given in the interface. Both resets must be applied at power-up.
+``core_clk`` (0.952 ns) and ``fab_clk`` (0.909 ns) are asynchronous to each other, and every functional crossing between them is inside the block. Both trees are rooted at their south pins. The ``fab_clk`` tree covers only the fabric port near the south edge, and the SRAM clock pins hang on the ``core_clk`` register tree.
+
+The table gives each clock's nominal insertion delay from an ideal edge at its port to every register and SRAM clock pin, in functional mode, without derate, from ``clock_report.txt`` of the release build (ps). The SRAM clock pins are the latest sinks of ``core_clk``. No clock-path slew limit is set in the constraints, and the largest slew anywhere on the clock network is 72.2 ps at SS (on a ``core_clk`` leaf buffer's input).
+
+======  ==========  ======  =====  =====  =====  =====  ==================
+Corner  Clock       Sinks   Min    Mean   Max    Skew   Max clock-pin slew
+======  ==========  ======  =====  =====  =====  =====  ==================
+SS      core_clk    17,072  334.1  345.4  380.1  46.0   55.1
+SS      fab_clk     4,515   235.1  252.9  260.1  25.0   35.9
+TT      core_clk    17,072  236.7  244.9  270.0  33.3   45.3
+TT      fab_clk     4,515   165.1  177.7  183.3  18.3   26.9
+FF      core_clk    17,072  178.6  188.3  208.1  29.5   40.8
+FF      fab_clk     4,515   125.4  135.9  141.0  15.6   23.1
+======  ==========  ======  =====  =====  =====  =====  ==================
+
+The link ports are registered on ``fab_clk`` at the pins. Their budgets are 400 ps of input delay and 450 ps of output delay against the fabric clock, with a BUFx2 driver and a 4 fF load, and they count from the arrival of ``fab_clk`` at the block's link registers. The chip top must therefore balance the fabric stop's clock with the block's ``fab_clk`` pin plus the mean insertion delay above (252.9 ps at SS, 135.9 ps at FF), and the stop's registers must meet their half of each budget against that point.
+
+Constraints
+===========
+
+``cqe_func.sdc`` and ``cqe_shift.sdc`` are plain SDC and need none of the project's Tcl. They are written from the committed constraints on the routed block, with each port budget resolved to a number. A budget counts from the clock's arrival at the register of its own domain that lies nearest the mean arrival of all its registers, SRAMs and clock gates left out. A ``-max`` delay adds that register's late arrival at SS, and a ``-min`` delay its early arrival at FF, both with the 5% derate that the file sets, so setup at SS and hold at FF give exactly the slack of the block's sign-off. At TT, and for setup at FF or hold at SS, the numbers keep the SS or FF arrival, which makes output setup at FF and output hold at SS optimistic by the difference in latency between the corners (about 125 to 165 ps). The header of each file gives the arrivals and the reference registers. A new layout changes these numbers, so the SDC must come from the same build as the netlist and SPEF.
+
+``make handoff-sdc-check`` reads each file in a fresh timing session with only the kit's SS libraries, the final netlist and its SPEF, and fails on any message of the read, a missing clock, a ``check_setup`` finding or a port without a timed path. OpenSTA passes no clock through a clock gate whose test enable is held at 1, so in shift mode every register behind a gate is untimed unless the session sets the gates' ``SE`` pins to 0 after reading the SDC, as the check does. A chip-top session in OpenSTA needs the same step.
+
+The Liberty views were written from constraints without the ports' driving cell, so the chip top adds its own drivers. They cover the functional mode at SS, TT and FF. Scan shift is timed at the block level only, with 3 ns port budgets at 100 MHz.
+
+Resets
+======
+
+``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous, and each is synchronized inside. Both clocks must run during either reset. ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles, and ``fab_rst_n`` for at least 16 ``fab_clk`` cycles and 16 ``core_clk`` cycles, alone or together. Both resets must be applied at power-up. What each reset does alone, and the wait before the first inbound beat, are given in the interface.
 
 Test
 ====
@@ -76,3 +113,11 @@ Test
 In scan shift (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 10 ns (100 MHz), driven by the tester in phase. Each rising edge of ``core_clk`` must come within 2 ns of the same edge of ``fab_clk`` at the block's pins, with a duty cycle of 40% to 60%. The lockup latch allows about 4.6 ns of difference between the two trees, so this leaves a wide margin.
 
 There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,345 or 1,346 flops each. Chains 0 to 2 hold ``fab_clk`` flops, and chains 4 to 15 hold ``core_clk`` flops. Chain 3 starts with ``fab_clk`` flops, passes one lockup latch on ``fab_clk`` (open while that clock is low) and ends with ``core_clk`` flops. ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[2]`` are timed on ``fab_clk``, and the other scan ports on ``core_clk``. The scan ports have 3 ns budgets in shift mode. The synchronizer stages are on no chain. ASAP7's scan flop has an inverting output, so each chain inverts its data once for every flop in it. The latch neither inverts nor adds a cycle. With ``scan_mode`` = 1 the reset ports drive the internal resets directly. In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
+
+Known limits
+============
+
+- The SRAM macros have typical timing views only and no layout. Every timing figure on a path that touches an SRAM, and the SRAM power in the drop analysis, is an estimate. The GDS holds the macros as abstracts, and DRC and LVS take them as their LEF pins.
+- The sign-off DRC runs on a sample of the die's windows (88 of 437 in run 004), not on the whole die.
+- Throughput is 0.84 nonzeros per lane per cycle on rows of 12, above the target of 0.8, but rows of 3 reach only about 0.32, because the combine unit takes one row every two cycles at four lanes.
+- The outbound link sustains 0.6 to 0.8 beats a cycle with its 4-entry FIFO. One result leaves per pass, so this does not limit throughput.

@@ -4,33 +4,47 @@ Flathead-CQE is the constraint and quotient evaluator of a folding-scheme proof 
 
 ![Routed layout of cqe](doc/layout.png)
 
-The picture is made by `make flow-picture` from the routed DEF (macros, cells and pins; metal is not drawn).
+The routed layout of the recorded run, drawn by `make flow-picture-final` from the routed DEF: the sixteen witness banks in facing pairs along the north edge with their 8 um channels, the eight lane SRAMs in the middle band, the table SRAM at the east edge, and the signal wires on M4 (red, vertical) and M5 (green, horizontal). Both links leave on the south edge.
+
+## Status
+
+The recorded whole sign-off run (run 008, commit 93ba18c, from a clean checkout) passed every check but the planted fault of the standalone SDC check, whose clean run printed the failure message as make echoed its recipe. That is fixed, and the faults check then passed 9 of 9 on the same build. Release 1.0 is the commit on which the release run of the sign-off command gives SIGNOFF PASS, and it is named here with that run.
+
+Closed: every target of the specification below, the outline goal of the locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. Nothing stands in `signoff/pending`.
+
+Open or weak, and written down:
+- The SRAM macros have typical timing views and no layout, so SRAM paths, power and IR drop are estimates, and DRC and LVS take the macros as their LEF pins. The sign-off DRC runs on 88 of the die's 437 windows.
+- One mutant survives: an inverted clock at one accumulator bank's clock gate moves that bank's updates half a cycle early. Its only reader samples it a full cycle after the write, so no port shows it in a simulation without delays. `make gate-edge`, a bench check bound to every clock gate, sees it; the sign-off bench cannot, because it may not reach inside the design.
+- The table SRAM's schedule check sees only two reads in consecutive cycles, so a single extra enable in an idle stretch would pass it.
+- The functional SDC is read before the chains are stitched, so the lockup latch's exception applies only from the clock tree step on, and placement reports the latch's path as failing.
+- Rows of 3 nonzeros reach 0.32 nonzeros per lane per cycle, because the combine unit takes one row every two cycles at four lanes. The target holds for rows of 8 or more.
+- The bench and the reference model were both written from the interface, so a shared misreading would not show. The four-state check covers both resets at their minimum length only. In the four-state simulator, the gather's latency assertion can fire before reset has acted when the run starts from a random state (seeds 4 and 5 of the `both_resets` run).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit given there. The records are in `runs/`.
+Figures come from the run and commit named in the last column. The records are in `runs/`.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.05 GHz (0.952 ns) at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +44.3 ps | sign-off, run 004 (second) |
-| Fabric clock | 1.1 GHz (0.909 ns), asynchronous | met, inside the same slack figure | sign-off, run 004 |
-| Hold | 10 ps uncertainty, every corner and mode | +8.1 ps at FF | sign-off, run 004 |
-| Scan shift | 100 MHz | setup +478 ps, hold +8.1 ps | sign-off, run 004 |
-| Link budgets | 400 ps in, 450 ps out, from the mean clock arrival | met, port skew 14.4 ps | sign-off, run 004 |
-| Threshold flavours | no SLVT in any netlist or the routed database | 0 SLVT in the synthesized netlist, the final netlist (84,108 instances) and the routed DEF | `make vtmix`, `make flow-vtmix`, commit 7344f2e |
-| Outline | rectangle 1.25 wide to 1 high, 66% utilization | die 226.80 x 181.44 um, core 222.48 x 177.12 um; cells and macros 66.8% of the core at placement, 68.2% routed | floorplan check and sign-off, run 004 |
-| Pins | both links on the south edge | every pin on M5 on the south edge | floorplan check |
-| Layers | signals M1 to M7, M8 and M9 supply only | met | sign-off routing check, run 004 |
-| Static IR drop | at most 3% per rail | 0.91% on VDD and on VSS | sign-off, run 004 |
-| Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 | bench workload and short_rows runs |
-| Size | about 85,000 instances, 25 SRAM macros | 84,083 placed cells without fill and taps, 25 macros | sign-off, run 004 |
-| Scan | full scan, 16 chains balanced within 10% | 16 chains shift end to end; lengths 1,308 to 1,498 (0.873), **missed** | `make scan-shift`, listed as `chain_balance` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 5 not applicable | sign-off, run 004 |
-| Power | none given | 176.4 mW at TT on the workload, 133.4 mW of it the macros' stated power | sign-off, run 004 |
+| Core clock | 1.05 GHz (0.952 ns) at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +46.3 ps | run 008 recorded, 93ba18c |
+| Fabric clock | 1.1 GHz (0.909 ns), asynchronous | met, inside the same slack figure | run 008 recorded, 93ba18c |
+| Hold | 10 ps uncertainty, every corner and mode | +9.8 ps at FF | run 008 recorded, 93ba18c |
+| Scan shift | 100 MHz | setup +469 ps, hold +9.8 ps | run 008 recorded, 93ba18c |
+| Link budgets | 400 ps in, 450 ps out, from the mean clock arrival | met, port skew 19.3 ps | run 008 recorded, 93ba18c |
+| Threshold flavours | no SLVT in any netlist or the routed database | 0 SLVT in the synthesized netlist, the final netlist and the routed DEF | hand-off Vt-mix reports, run 008, 93ba18c |
+| Outline | rectangle 1.25 wide to 1 high, 66% utilization | die 226.80 x 181.44 um (41,150.6 um2, goal 40,100 to 42,600), core 222.48 x 177.12 um, cells and macros 66.9% of the core at placement | floorplan check and sign-off, run 008, 93ba18c |
+| Pins | both links on the south edge | every pin on M5 on the south edge | floorplan check, run 008, 93ba18c |
+| Layers | signals M1 to M7, M8 and M9 supply only | met | sign-off routing check, run 008, 93ba18c |
+| Static IR drop | at most 3% per rail | 0.91% on VDD and on VSS (estimate: SRAM power as stated) | run 008 recorded, 93ba18c |
+| Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 | bench workload and short_rows runs, run 008, 93ba18c |
+| Size | about 85,000 instances, 25 SRAM macros | 83,739 placed cells without fill and taps, 25 macros | run 008 recorded, 93ba18c |
+| Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end | scan-shift check, run 008, 93ba18c |
+| Sign-off | SIGNOFF PASS | 29 checks passed and faults 8 of 9, then faults 9 of 9 after the fix | run 008, 93ba18c and 7220e5b |
+| Power | none given | 176.8 mW at TT on the workload, 133.4 mW of it the macros' stated power | run 008 recorded, 93ba18c |
 
-The sign-off command gives SIGNOFF PASS on commit 7344f2e, and the project's own scan-shift and four-state checks pass. One target of the specification is missed: the scan chains are not balanced within 10%, because every chain stays inside one clock domain and the fab_clk domain holds 4,494 of the 21,485 scan flops. That miss and the other open items stand in `signoff/pending` with their figures and reasons. Figures that involve the SRAM macros are estimates, because their timing views are typical only and they have no layout.
+The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of the sign-off configuration is a ceiling at twice that size, not the target. Synthesis gives 74,950 cells.
 
-The RTL is frozen at commit eb1efa8 (74,950 synthesized cells, die 226.80 x 181.44 um, core 222.48 x 177.12 um, 68.2% measured). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit eb1efa8. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Build and test
 
@@ -39,7 +53,10 @@ make ci          # the landing test: model, function sign-off, synthesis, layout
 make synth       # synthesis, then make vtmix and make equiv
 make route       # the layout through detailed routing
 make views       # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin order
-make signoff     # the whole sign-off run on the routed block, with the scan-shift and four-state checks
+make handoff     # the hand-off set in build/handoff, with standalone SDC, clock report and manifest
+make signoff     # the hand-off set, every own check, then the whole sign-off run (SIGNOFF_ARGS adds --record or --release)
+make gate-edge   # bench runs with a check that every gated clock rises only with its source clock
+make worst-paths # worst paths of the last whole sign-off run
 make bench       # the twelve testbench runs in both simulators
 make model       # the reference model's cases against the committed ones
 ```
@@ -60,5 +77,7 @@ The project needs the installed EDA tools listed with their versions in `tools/R
 | `tools/` | tool-specific scripts and make includes |
 | `scripts/` | own checks: threshold mix, floorplan and scan targets, CI steps, layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
+| `views/` | the committed hand-off views (LEF abstract, pin order, Liberty at SS, TT and FF), written by `make views` |
+| `tests/` | the model's known-answer cases and the planted faults of the own checks |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and the records of the runs that decided something |
