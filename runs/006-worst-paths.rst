@@ -1,7 +1,7 @@
 Worst paths of the signed-off layout
 ====================================
 
-The sign-off records slack figures but no paths. This record lists the paths behind them on the layout of run 004 (second sign-off run, layout and netlist of commit 7344f2e, SIGNOFF PASS). The build read is that run's: its netlist (``build/signoff/cqe/layout/final.v``), its extracted parasitics of each corner and the constraints that the views keep beside the layout, which equal those of the run.
+The sign-off records slack figures but no paths. This record lists the paths behind them, first on the layout of run 004 (second sign-off run, layout and netlist of commit 7344f2e, SIGNOFF PASS). The build read is that run's: its netlist (``build/signoff/cqe/layout/final.v``), its extracted parasitics of each corner and the constraints that the views keep beside the layout, which equal those of the run.
 
 ``make worst-paths`` runs ``scripts/worst_paths.tcl`` in OpenSTA, one session for each mode and corner (``func`` and ``shift`` at SS and FF), with the kit's RVT and LVT Liberty of the corner and the SRAM macros' Liberty. Each session writes ``build/worst-paths/MODE_CORNER.rpt`` in reStructuredText, the full paths of the three worst of each group in ``MODE_CORNER_paths.rpt`` and the constraints as the timer holds them in ``MODE_CORNER.sdc``. The target joins the four reports into ``build/worst-paths/tables.rst``, from which the tables below are copied. A session fails when its worst slack differs from the sign-off's figure for the same mode and corner by more than 5 ps. The four sessions take 5 to 6 minutes on 4 threads.
 
@@ -162,3 +162,207 @@ Not checked
 -----------
 
 181 drivers have no parasitics in every session. They were not listed or traced here, and the sign-off's own annotation check passed on the same files. The sign-off's port skew figure (14.4 ps) is measured by its own rules, which are not the spread and offset of the link-port registers given here, so the two are not compared. The target reads the netlist, parasitics and figures of the last whole sign-off run and the constraints of the views, so after the layout is rerun with one lockup latch in the scan stitch it must run after the whole sign-off of that layout. The tables are then replaced from ``build/worst-paths/tables.rst``.
+
+
+Recorded closure run
+--------------------
+
+``make worst-paths WORST_SIGNOFF=...`` read the netlist, parasitics and figures of the recorded whole run of commit 93ba18c (run 008, with the scan chains balanced through the lockup latch) and the constraints of the same build. Its worst slack equals the sign-off's in all four sessions (46.31, 9.79, 9.79 and 468.80 ps).
+
+The worst core_clk paths moved from the combine unit's product multipliers to the point-sum accumulation of ``u_combine.u_point`` (``double`` into ``g_total``, 20 to 21 cells, +46.3 ps), followed by the first stage of the lane and point multipliers. All are cell-limited: cells take 100% of the data path and wire is 13% of the load that they drive, and each path loses 50 to 64 ps to the capture clock arriving early. A faster speed grade meets the point-sum carry chain and the multipliers' first stage first. The worst fab_clk path is still the enable of an inbound FIFO entry's clock gate (+192.3 ps), which loses 180 ps to the gate's early clock. Hold is worst on direct scan links between neighbouring flops (+9.8 ps, no cell between them) and on the table SRAM's enable (+10.0 ps). In shift mode the lockup latch gives its core_clk scan input 4,768.9 ps of setup slack and its own input 4,852.1 ps, half a period each as planned. The fab_clk link registers get the clock within 10.7 ps at SS and 10.1 ps at FF, at most 6.6 ps from the mean arrival.
+
+Mode func, SS
+~~~~~~~~~~~~~
+
+Worst setup slack 46.31 ps, against 46.31 ps in sign-off (setup_slack_func_SS_ns), a difference of -0.00 ps. 180 drivers have no parasitics.
+
+Worst setup paths, mode func, SS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 5 worst setup paths over all path groups, the bounds between the clocks included.
+
+=  ================================================  ================================================  =====  =========  =========  =============  =========  ==========
+#  Startpoint                                        Endpoint                                          Cells  Cell (ps)  Wire (ps)  Wire load (%)  Skew (ps)  Slack (ps)
+=  ================================================  ================================================  =====  =========  =========  =============  =========  ==========
+1  u_combine.u_point.double[1]                       u_combine.u_point.g_total[1].value[21]            21     815.0      4.3        14             -55.0      46.3
+2  g_lane[0].u_lane.operand_coef[1]                  g_lane[0].u_lane.u_multiplier.rows_stage1[0][10]  8      800.7      2.6        12             -61.1      48.0
+3  u_combine.g_product[0].u_left.product[9]          u_combine.g_product[0].u_term.rows_stage1[0][28]  10     828.8      7.2        15             -64.3      50.1
+4  u_combine.u_point.u_multiplier.rows_stage1[0][0]  u_combine.u_point.u_multiplier.sum_stage2[30]     16     829.0      2.8        11             -61.6      50.2
+5  u_combine.u_point.double[0]                       u_combine.u_point.g_total[0].value[21]            21     812.7      4.3        17             -52.4      50.4
+=  ================================================  ================================================  =====  =========  =========  =============  =========  ==========
+
+core_clk, setup, mode func, SS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==  ================================================  ================================================  =====  =========  =========  =============  =========  ==========
+#   Startpoint                                        Endpoint                                          Cells  Cell (ps)  Wire (ps)  Wire load (%)  Skew (ps)  Slack (ps)
+==  ================================================  ================================================  =====  =========  =========  =============  =========  ==========
+1   u_combine.u_point.double[1]                       u_combine.u_point.g_total[1].value[21]            21     815.0      4.3        14             -55.0      46.3
+2   g_lane[0].u_lane.operand_coef[1]                  g_lane[0].u_lane.u_multiplier.rows_stage1[0][10]  8      800.7      2.6        12             -61.1      48.0
+3   u_combine.g_product[0].u_left.product[9]          u_combine.g_product[0].u_term.rows_stage1[0][28]  10     828.8      7.2        15             -64.3      50.1
+4   u_combine.u_point.u_multiplier.rows_stage1[0][0]  u_combine.u_point.u_multiplier.sum_stage2[30]     16     829.0      2.8        11             -61.6      50.2
+5   u_combine.u_point.double[0]                       u_combine.u_point.g_total[0].value[21]            21     812.7      4.3        17             -52.4      50.4
+6   u_combine.u_point.u_multiplier.rows_stage1[0][0]  u_combine.u_point.u_multiplier.sum_stage2[23]     16     843.6      2.8        11             -61.4      50.7
+7   g_lane[1].u_lane.u_multiplier.rows_stage1[1][0]   g_lane[1].u_lane.u_multiplier.sum_stage2[27]      18     829.5      1.8        9              -52.9      51.7
+8   g_lane[2].u_lane.u_multiplier.rows_stage1[0][0]   g_lane[2].u_lane.u_multiplier.sum_stage2[27]      17     808.6      2.5        9              -50.3      52.2
+9   u_combine.u_point.double[0]                       u_combine.u_point.g_total[0].value[20]            20     810.6      4.3        17             -52.4      52.9
+10  u_combine.u_point.double[1]                       u_combine.u_point.g_total[1].value[17]            21     813.1      3.3        13             -56.4      54.0
+==  ================================================  ================================================  =====  =========  =========  =============  =========  ==========
+
+Units at the endpoints: u_combine 7, g_lane[0].u_lane 1, g_lane[1].u_lane 1, g_lane[2].u_lane 1. Cell delay is 100% of the data path (8192 ps of cells, 36 ps of wire in all), and wire is 13% of the load that the path cells drive. 74% of the path cells are LVT. Most common cells: FA 47, INV 25, AO21 15, OA21 7.
+
+fab_clk, setup, mode func, SS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==  =======================================  ====================================================  =====  =========  =========  =============  =========  ==========
+#   Startpoint                               Endpoint                                              Cells  Cell (ps)  Wire (ps)  Wire load (%)  Skew (ps)  Slack (ps)
+==  =======================================  ====================================================  =====  =========  =========  =============  =========  ==========
+1   u_fabric_port.u_inbound.write_binary[2]  u_fabric_port.u_inbound.g_entry[15].u_gate.u_icg/ENA  3      421.8      15.0       58             -179.8     192.3
+2   u_fabric_port.in_data_pin[124]           scan_out[1]                                           1      215.8      5.1        59             -0.1       208.1
+3   u_fabric_port.u_inbound.write_binary[0]  u_fabric_port.u_inbound.g_entry[3].u_gate.u_icg/ENA   3      392.2      13.0       52             -179.3     223.4
+4   u_fabric_port.u_inbound.write_binary[3]  u_fabric_port.u_inbound.g_entry[8].u_gate.u_icg/ENA   3      389.1      14.3       55             -181.5     223.6
+5   u_fabric_port.u_inbound.write_binary[3]  u_fabric_port.u_inbound.g_entry[10].u_gate.u_icg/ENA  3      387.4      16.0       55             -179.5     225.0
+6   u_fabric_port.u_inbound.write_binary[0]  u_fabric_port.u_inbound.g_entry[7].u_gate.u_icg/ENA   3      386.9      13.5       49             -179.7     229.1
+7   u_fabric_port.u_outbound.read_data[90]   out_data[90]                                          2      199.0      1.4        65             3.3        231.9
+8   scan_in[3]                               u_fabric_port.u_outbound.read_data[125]/SI            5      143.6      27.9       79             -48.1      232.9
+9   scan_in[1]                               u_fabric_port.in_data_pin[54]/SI                      5      187.5      4.7        64             -39.2      234.0
+10  u_fabric_port.u_inbound.write_binary[2]  u_fabric_port.u_inbound.g_entry[5].u_gate.u_icg/ENA   2      375.1      18.8       59             -179.2     234.3
+==  =======================================  ====================================================  =====  =========  =========  =============  =========  ==========
+
+Units at the endpoints: u_fabric_port 8, scan_out[1] 1, out_data[90] 1. Cell delay is 96% of the data path (3098 ps of cells, 130 ps of wire in all), and wire is 59% of the load that the path cells drive. 0% of the path cells are LVT. Most common cells: INV 11, BUF 8, AND3 4, AND4 3.
+
+Port registers, mode func, SS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Clock arrival at the registers that the link ports (``in_*`` and ``out_*``) feed or are fed by, midway between early and late, against the mean arrival at all registers of the clock.
+
+=======  =========  =============  ===========  ===========  ================  ===================
+Clock    Registers  Earliest (ps)  Latest (ps)  Spread (ps)  Mean of all (ps)  Largest offset (ps)
+=======  =========  =============  ===========  ===========  ================  ===================
+fab_clk  387        254.2          264.9        10.7         258.3             6.6
+=======  =========  =============  ===========  ===========  ================  ===================
+
+Mode func, FF
+~~~~~~~~~~~~~
+
+Worst hold slack 9.79 ps, against 9.79 ps in sign-off (hold_slack_func_FF_ns), a difference of -0.00 ps. 180 drivers have no parasitics.
+
+Worst hold paths, mode func, FF
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 5 worst hold paths over all path groups, the bounds between the clocks included.
+
+=  ================================================  ==================================================  =====  =========  =========  =============  =========  ==========
+#  Startpoint                                        Endpoint                                            Cells  Cell (ps)  Wire (ps)  Wire load (%)  Skew (ps)  Slack (ps)
+=  ================================================  ==================================================  =====  =========  =========  =============  =========  ==========
+1  u_combine.g_product[1].u_left.sum_stage2[18]      u_combine.g_product[1].u_left.sum_stage2[17]/SI     0      31.4       0.1        34             30.9       9.8
+2  u_combine.table_enable                            u_combine.u_table.u_macro/ce_in                     1      81.3       4.3        55             27.3       10.0
+3  g_lane[3].u_lane.u_accumulator.fresh[4]           g_lane[3].u_lane.pending[0][0]/SI                   0      29.3       0.1        10             29.8       10.3
+4  g_lane[0].u_lane.u_window.g_entry[15].value[21]   g_lane[0].u_lane.u_window.g_entry[14].value[21]/SI  0      36.8       0.1        13             30.2       10.6
+5  g_lane[0].u_lane.u_multiplier.rows_stage1[3][18]  g_lane[0].u_lane.u_multiplier.sum_stage2[20]/SI     0      30.9       0.2        27             28.4       10.8
+=  ================================================  ==================================================  =====  =========  =========  =============  =========  ==========
+
+Port registers, mode func, FF
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Clock arrival at the registers that the link ports (``in_*`` and ``out_*``) feed or are fed by, midway between early and late, against the mean arrival at all registers of the clock.
+
+=======  =========  =============  ===========  ===========  ================  ===================
+Clock    Registers  Earliest (ps)  Latest (ps)  Spread (ps)  Mean of all (ps)  Largest offset (ps)
+=======  =========  =============  ===========  ===========  ================  ===================
+fab_clk  387        134.3          144.3        10.1         138.8             5.6
+=======  =========  =============  ===========  ===========  ================  ===================
+
+Mode shift, FF
+~~~~~~~~~~~~~~
+
+Worst hold slack 9.79 ps, against 9.79 ps in sign-off (hold_slack_shift_FF_ns), a difference of -0.00 ps. 180 drivers have no parasitics.
+
+Worst hold paths, mode shift, FF
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 5 worst hold paths over all path groups, the bounds between the clocks included.
+
+=  ================================================  ==================================================  =====  =========  =========  =============  =========  ==========
+#  Startpoint                                        Endpoint                                            Cells  Cell (ps)  Wire (ps)  Wire load (%)  Skew (ps)  Slack (ps)
+=  ================================================  ==================================================  =====  =========  =========  =============  =========  ==========
+1  u_combine.g_product[1].u_left.sum_stage2[18]      u_combine.g_product[1].u_left.sum_stage2[17]/SI     0      31.4       0.1        34             30.9       9.8
+2  u_combine.table_enable                            u_combine.u_table.u_macro/ce_in                     1      81.3       4.3        55             27.3       10.0
+3  g_lane[3].u_lane.u_accumulator.fresh[4]           g_lane[3].u_lane.pending[0][0]/SI                   0      29.3       0.1        10             29.8       10.3
+4  g_lane[0].u_lane.u_window.g_entry[15].value[21]   g_lane[0].u_lane.u_window.g_entry[14].value[21]/SI  0      36.8       0.1        13             30.2       10.6
+5  g_lane[0].u_lane.u_multiplier.rows_stage1[3][18]  g_lane[0].u_lane.u_multiplier.sum_stage2[20]/SI     0      30.9       0.2        27             28.4       10.8
+=  ================================================  ==================================================  =====  =========  =========  =============  =========  ==========
+
+Port registers, mode shift, FF
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Clock arrival at the registers that the link ports (``in_*`` and ``out_*``) feed or are fed by, midway between early and late, against the mean arrival at all registers of the clock.
+
+=======  =========  =============  ===========  ===========  ================  ===================
+Clock    Registers  Earliest (ps)  Latest (ps)  Spread (ps)  Mean of all (ps)  Largest offset (ps)
+=======  =========  =============  ===========  ===========  ================  ===================
+fab_clk  387        134.3          144.3        10.1         138.8             5.6
+=======  =========  =============  ===========  ===========  ================  ===================
+
+Mode shift, SS
+~~~~~~~~~~~~~~
+
+Worst setup slack 468.80 ps, against 468.80 ps in sign-off (setup_slack_shift_SS_ns), a difference of 0.00 ps. 180 drivers have no parasitics.
+
+Worst setup paths, mode shift, SS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 5 worst setup paths over all path groups, the bounds between the clocks included.
+
+=  ============================================  ======================================  =====  =========  =========  =============  =========  ==========
+#  Startpoint                                    Endpoint                                Cells  Cell (ps)  Wire (ps)  Wire load (%)  Skew (ps)  Slack (ps)
+=  ============================================  ======================================  =====  =========  =========  =============  =========  ==========
+1  u_fabric_port.u_inbound.g_entry[8].word[165]  u_fabric_port.u_inbound.head_data[165]  5      399.3      2.0        74             n/a        468.8
+2  u_fabric_port.u_inbound.g_entry[8].word[57]   u_fabric_port.u_inbound.head_data[57]   5      371.1      1.9        66             n/a        495.7
+3  u_fabric_port.u_inbound.g_entry[6].word[89]   u_fabric_port.u_inbound.head_data[89]   5      379.2      1.8        69             n/a        495.8
+4  u_fabric_port.u_inbound.g_entry[8].word[53]   u_fabric_port.u_inbound.head_data[53]   5      376.8      1.4        66             n/a        497.2
+5  u_fabric_port.u_inbound.g_entry[8].word[46]   u_fabric_port.u_inbound.head_data[46]   5      373.4      1.8        65             n/a        498.6
+=  ============================================  ======================================  =====  =========  =========  =============  =========  ==========
+
+core_clk, setup, mode shift, SS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=  =============  =============================================  =====  =========  =========  =============  =========  ==========
+#  Startpoint     Endpoint                                       Cells  Cell (ps)  Wire (ps)  Wire load (%)  Skew (ps)  Slack (ps)
+=  =============  =============================================  =====  =========  =========  =============  =========  ==========
+1  scan_lockup_3  g_lane[0].u_lane.u_window.first[41]/SI         2      188.9      25.6       94             -4962.2    4768.9
+2  core_rst_n     u_fabric_port.u_inbound.u_head_gate.u_icg/ENA  11     469.4      44.5       52             -200.9     6172.4
+3  core_rst_n     u_fabric_port.u_inbound.read_select[6]         14     627.1      44.3       55             -64.5      6180.4
+4  core_rst_n     u_fabric_port.u_inbound.read_select[7]         14     619.3      45.8       55             -64.7      6190.4
+5  core_rst_n     u_fabric_port.u_inbound.read_select[8]         14     618.9      42.6       55             -59.8      6203.7
+=  =============  =============================================  =====  =========  =========  =============  =========  ==========
+
+Units at the endpoints: u_fabric_port 4, g_lane[0].u_lane 1. Cell delay is 93% of the data path (2524 ps of cells, 203 ps of wire in all), and wire is 62% of the load that the path cells drive. 78% of the path cells are LVT. Most common cells: BUF 18, AND2 8, OR2 7, INV 7.
+
+fab_clk, setup, mode shift, SS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=  =============================================  ==============================================  =====  =========  =========  =============  =========  ==========
+#  Startpoint                                     Endpoint                                        Cells  Cell (ps)  Wire (ps)  Wire load (%)  Skew (ps)  Slack (ps)
+=  =============================================  ==============================================  =====  =========  =========  =============  =========  ==========
+1  u_fabric_port.u_inbound.g_entry[11].word[234]  scan_lockup_3                                   0      94.8       0.3        49             -34.3      4852.1
+2  fab_rst_n                                      u_fabric_port.out_credits[2]                    10     502.2      11.7       27             -38.0      6387.1
+3  fab_rst_n                                      u_fabric_port.u_outbound.u_read_gate.u_icg/ENA  6      320.6      11.8       40             -146.9     6413.3
+4  fab_rst_n                                      u_fabric_port.out_credits[1]                    9      465.4      11.5       29             -38.2      6436.1
+5  fab_rst_n                                      u_fabric_port.credited[4]                       12     446.4      10.5       28             -40.9      6439.0
+=  =============================================  ==============================================  =====  =========  =========  =============  =========  ==========
+
+Units at the endpoints: u_fabric_port 4, scan_lockup_3/D 1. Cell delay is 98% of the data path (1829 ps of cells, 46 ps of wire in all), and wire is 34% of the load that the path cells drive. 11% of the path cells are LVT. Most common cells: INV 9, OR2 7, FA 5, BUF 4.
+
+Port registers, mode shift, SS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Clock arrival at the registers that the link ports (``in_*`` and ``out_*``) feed or are fed by, midway between early and late, against the mean arrival at all registers of the clock.
+
+=======  =========  =============  ===========  ===========  ================  ===================
+Clock    Registers  Earliest (ps)  Latest (ps)  Spread (ps)  Mean of all (ps)  Largest offset (ps)
+=======  =========  =============  ===========  ===========  ================  ===================
+fab_clk  387        254.2          264.9        10.7         258.3             6.6
+=======  =========  =============  ===========  ===========  ================  ===================
+
+
