@@ -4,7 +4,7 @@ Flathead-CQE integration notes
 
 Flathead-CQE is handed to the chip top as one hard block, ``cqe``, closed flat in ASAP7 with RVT and LVT cells only. The accelerator places sixteen copies beside its transform and commitment engines. Each copy faces the fabric stop below it, and every signal pin is on the south edge. This note gives what the chip top needs to place, connect, time and test the block. Packet formats and port behaviour are in the Flathead-CQE interface, and the design itself is in the Flathead-CQE specification.
 
-Figures in this note come from the whole sign-off run of release 1.0 and from the hand-off set of the same build, as the README's targets table names them.
+Figures in this note come from the release run of release 1.0 (commit a0ac153) and from the hand-off set of the same build, made by ``make signoff`` from a clean checkout.
 
 Hand-off set
 ============
@@ -71,7 +71,7 @@ Supplies
 
 The block has one supply pair, VDD and VSS. The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a pitch of 10.8 um, and the chip top connects to them from above. The mesh runs down through M8, M7, M6 and M5 to the M2 and M1 rails, and M5 straps land on each SRAM's M4 supply stripes.
 
-The static drop limit of 3% for each rail is shared between the chip top and the block, because their drops add. The sign-off run measures the block's own share with every M9 strap fed, the macros' power of the requirements (2.0 mW for each 256x32 macro, 3.0 mW for each 256x64 and 128x64 macro) and the workload's activity: 0.91% on VDD and on VSS in run 004, and the release figure in the README. The chip top's grid and bumps may therefore drop about 2.0% of the supply at the block's M9 straps.
+The static drop limit of 3% for each rail is shared between the chip top and the block, because their drops add. The sign-off run measures the block's own share with every M9 strap fed, the macros' power of the requirements (2.0 mW for each 256x32 macro, 3.0 mW for each 256x64 and 128x64 macro) and the workload's activity: 0.91% (6.4 mV) on VDD and on VSS in the release run, an estimate because the SRAM power is the stated figure. The chip top's grid and bumps may therefore drop about 2.0% of the supply at the block's M9 straps.
 
 Clocks
 ======
@@ -118,6 +118,6 @@ Known limits
 ============
 
 - The SRAM macros have typical timing views only and no layout. Every timing figure on a path that touches an SRAM, and the SRAM power in the drop analysis, is an estimate. The GDS holds the macros as abstracts, and DRC and LVS take them as their LEF pins.
-- The sign-off DRC runs on a sample of the die's windows (88 of 437 in run 004), not on the whole die.
+- The sign-off DRC runs on a sample of the die's windows (88 of 437 in the release run), not on the whole die.
 - Throughput is 0.84 nonzeros per lane per cycle on rows of 12, above the target of 0.8, but rows of 3 reach only about 0.32, because the combine unit takes one row every two cycles at four lanes.
 - The outbound link sustains 0.6 to 0.8 beats a cycle with its 4-entry FIFO. One result leaves per pass, so this does not limit throughput.

@@ -13,3 +13,4 @@ run,commit,stage,wns_core_ps,wns_fab_ps,tns_ps,hold_ps,overflow,drc,cell_area_um
 005-rtl-freeze,eb1efa8,freeze,,,,,,,15296,68.2,runs/005-rtl-freeze.rst
 007-scan-latch,5563eba,sign-off (timing only),40.2,,0,10.3,0,0,,,runs/007-scan-balance.rst
 008-recorded,93ba18c,sign-off (whole),46.3,,0,9.8,0,0,15266,66.9,runs/008-closure-signoff.rst
+009-release,a0ac153,sign-off (release),46.3,,0,9.8,0,0,15266,66.9,runs/009-release.rst

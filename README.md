@@ -8,13 +8,13 @@ The routed layout of the recorded run, drawn by `make flow-picture-final` from t
 
 ## Status
 
-The recorded whole sign-off run (run 008, commit 93ba18c, from a clean checkout) passed every check but the planted fault of the standalone SDC check, whose clean run printed the failure message as make echoed its recipe. That is fixed, and the faults check then passed 9 of 9 on the same build. Release 1.0 is the commit on which the release run of the sign-off command gives SIGNOFF PASS, and it is named here with that run.
+**Release 1.0 is commit a0ac153.** Its release run of the sign-off command gave SIGNOFF PASS with nothing pending (31 checks passed; frozen, antenna and levels have nothing to judge), on the build that `make signoff` made from a clean checkout with an empty `build/` (runs 008 and 009). The hand-off set is built by `make handoff`, and doc/integration.rst tells the chip top how to use it.
 
 Closed: every target of the specification below, the outline goal of the locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. Nothing stands in `signoff/pending`.
 
 Open or weak, and written down:
 - The SRAM macros have typical timing views and no layout, so SRAM paths, power and IR drop are estimates, and DRC and LVS take the macros as their LEF pins. The sign-off DRC runs on 88 of the die's 437 windows.
-- One mutant survives: an inverted clock at one accumulator bank's clock gate moves that bank's updates half a cycle early. Its only reader samples it a full cycle after the write, so no port shows it in a simulation without delays. `make gate-edge`, a bench check bound to every clock gate, sees it; the sign-off bench cannot, because it may not reach inside the design.
+- One mutant survives: an inverted clock at one accumulator bank's clock gate moves that bank's updates half a cycle early. Every register that samples it, its own accumulate path included, does so at a later rising edge, where the value is the same, so no port shows it in a simulation without delays. `make gate-edge`, a bench check bound to every clock gate, sees it; the sign-off bench cannot, because it may not reach inside the design.
 - The table SRAM's schedule check sees only two reads in consecutive cycles, so a single extra enable in an idle stretch would pass it.
 - The functional SDC is read before the chains are stitched, so the lockup latch's exception applies only from the clock tree step on, and placement reports the latch's path as failing.
 - Rows of 3 nonzeros reach 0.32 nonzeros per lane per cycle, because the combine unit takes one row every two cycles at four lanes. The target holds for rows of 8 or more.
@@ -39,7 +39,7 @@ Figures come from the run and commit named in the last column. The records are i
 | Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 | bench workload and short_rows runs, run 008, 93ba18c |
 | Size | about 85,000 instances, 25 SRAM macros | 83,739 placed cells without fill and taps, 25 macros | run 008 recorded, 93ba18c |
 | Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end | scan-shift check, run 008, 93ba18c |
-| Sign-off | SIGNOFF PASS | 29 checks passed and faults 8 of 9, then faults 9 of 9 after the fix | run 008, 93ba18c and 7220e5b |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at release, 31 checks passed, faults 9 of 9, nothing pending | run 009 release, a0ac153 |
 | Power | none given | 176.8 mW at TT on the workload, 133.4 mW of it the macros' stated power | run 008 recorded, 93ba18c |
 
 The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of the sign-off configuration is a ceiling at twice that size, not the target. Synthesis gives 74,950 cells.
