@@ -194,17 +194,18 @@ module cqe
 
   // gather and witness
   cqe_gather u_gather (
-    .clk       (core_clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .req_valid (req_valid),
-    .req_bank  (req_bank),
-    .req_addr  (req_addr),
-    .ret_bank  (ret_bank),
-    .ret_data  (ret_data),
-    .bank_read (bank_read),
-    .bank_addr (bank_addr),
-    .bank_data (bank_data)
+    .clk         (core_clk),
+    .reset       (reset),
+    .reset_ports (~core_rst_n | ~fab_rst_n),
+    .scan_en     (scan_en),
+    .req_valid   (req_valid),
+    .req_bank    (req_bank),
+    .req_addr    (req_addr),
+    .ret_bank    (ret_bank),
+    .ret_data    (ret_data),
+    .bank_read   (bank_read),
+    .bank_addr   (bank_addr),
+    .bank_data   (bank_data)
   );
 
   cqe_witness u_witness (

@@ -3,6 +3,7 @@ module cqe_gather
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         reset_ports,
   input  logic                         scan_en,
 
   // lanes
@@ -54,8 +55,10 @@ module cqe_gather
 
   // Each request must reach its own bank in the cycle after issue. Together with the
   // fixed shift register to the operand register this holds the gather latency at 4.
+  // The check waits while a reset port is asserted, because from a random start
+  // state the synchronizers give no reset in the first cycles of the port's reset.
   for (genvar l = 0; l < LANES; l++) begin : g_latency
-    assert property (@(posedge clk) disable iff (reset_q)
+    assert property (@(posedge clk) disable iff (reset_q || reset_ports)
       req_valid[l] |-> bank_read[req_bank[l]] && (bank_addr[req_bank[l]] == req_addr[l]));
   end
 
