@@ -1,5 +1,11 @@
+# speed grade
+# The grade cqe_fast runs core_clk at 833 ps. Its level sets CQE_GRADE to fast.
+set grade base
+if {[info exists ::env(CQE_GRADE)]} { set grade $::env(CQE_GRADE) }
+set core_period [dict get {base 952 fast 833} $grade]
+
 # clocks
-create_clock -name core_clk -period 952 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period 909 [get_ports fab_clk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk fab_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk fab_clk}]
@@ -16,8 +22,8 @@ source $shared
 
 # asynchronous resets
 set reset_capture [get_cells -hierarchical {*u_sync_core?stage[0]* *u_sync_fab?stage[0]*}]
-# The reset ports are asynchronous and enter two-stage release synchronizers, so one fab_clk period bounds the wire to the first stage.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to $reset_capture
+# The reset ports are asynchronous and enter two-stage release synchronizers, so the crossing bound limits the wire to the first stage.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to $reset_capture
 # A synchronizer's first stage has no hold relation to an asynchronous input.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] -to $reset_capture
 
@@ -59,10 +65,10 @@ set_output_delay {*}$core -max 450 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # lockup latch
-# scan_en is 0 in functional mode, so the scan input that chain 3's lockup latch drives is never taken. The crossing from fab_clk to core_clk is bounded by one fab_clk period like the others, and has no hold relation. The latch exists once the chains are stitched.
+# scan_en is 0 in functional mode, so the scan input that chain 3's lockup latch drives is never taken. The crossing from fab_clk to core_clk has the same bound as the others, and has no hold relation. The latch exists once the chains are stitched.
 set lockup_latches [get_cells -quiet {scan_lockup_*}]
 if {[llength $lockup_latches] > 0} {
   set lockup_loads [get_fanout -from [get_pins -of_objects $lockup_latches -filter "direction == output"] -endpoints_only -flat]
-  set_max_delay 909 -ignore_clock_latency -from $lockup_latches -to $lockup_loads
+  set_max_delay $crossing_bound -ignore_clock_latency -from $lockup_latches -to $lockup_loads
   set_false_path -hold -from $lockup_latches -to $lockup_loads
 }
