@@ -1,7 +1,7 @@
 FLOW_WORK := $(abspath build/flow)
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= $(CQE_GRADE)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cqe/$(FLOW_VARIANT)
-FLOW_NETLIST ?= build/synth/cqe.v
+FLOW_NETLIST ?= $(SYNTH_DIR)/cqe.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_PNR := /usr/local/bin/laypnr
 FLOW_THREADS := 8
@@ -140,7 +140,7 @@ flow-route-check: flow-final
 # constraints and taps of the placed layout, before routing
 .PHONY: flow-early
 flow-early: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
-	signoff run signoff/cqe.toml --early $<
+	signoff run signoff/$(CQE_LEVEL).toml --early $<
 
 # Continuous integration: synthesis, the flow at full size through routing,
 # the final report and the GDS, then the checks of the routed layout in both
@@ -175,4 +175,4 @@ flow-signoff: synth
 # the whole sign-off run on the layout as built; add --record or --release here
 SIGNOFF_ARGS ?= -j 8
 flow-signoff-run:
-	signoff run signoff/cqe.toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(CQE_LEVEL).toml $(SIGNOFF_ARGS)

@@ -58,13 +58,15 @@ for run in $runs; do
   report poppy "$run" "$log" "$status" "$(elapsed "$start")"
 done
 
-# both resets again from a random start state of the design
-log=$logs/poppy_both_resets_random.log
-start=$(date +%s.%N)
-poppy sim -f tb/files.f --top cqe_tb --seed 3 --threads 1 --build-threads 2 --cache "$build/poppy_cache" \
-  --two-state=random:3 --two-state-module cqe +test=both_resets +period_ns=$period > "$log" 2>&1
-status=$?
-report poppy "both_resets (random)" "$log" "$status" "$(elapsed "$start")"
+# both resets again from random start states of the design
+for seed in 3 4 5; do
+  log=$logs/poppy_both_resets_random$seed.log
+  start=$(date +%s.%N)
+  poppy sim -f tb/files.f --top cqe_tb --seed $seed --threads 1 --build-threads 2 --cache "$build/poppy_cache" \
+    --two-state=random:$seed --two-state-module cqe +test=both_resets +period_ns=$period > "$log" 2>&1
+  status=$?
+  report poppy "both_resets (random $seed)" "$log" "$status" "$(elapsed "$start")"
+done
 
 # verilator as sign-off builds it, rebuilt when the sources change
 binary=$verilator_dir/Vcqe_tb

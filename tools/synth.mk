@@ -1,4 +1,10 @@
-SYNTH_DIR := build/synth
+# The speed grade: base builds the level cqe, fast builds cqe_fast. Each has
+# its own synthesis folder, and the constraints read the grade from the
+# environment.
+CQE_GRADE ?= base
+export CQE_GRADE
+CQE_LEVEL := cqe$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))
+SYNTH_DIR := build/synth$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))
 SYNTH_RTL := rtl/cqe_pkg.sv $(filter-out rtl/cqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_SCRIPT_INPUTS := tools/synth.tcl constraints/func.sdc constraints/common.tcl /opt/signoff/sdc.tcl
 SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -16,7 +22,7 @@ SYNTH_LIB_FILES = $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.li
 FORCE:
 
 # synthesis
-$(SYNTH_DIR)/synth.sha: STAMP_TOOLS = gatesyn --version;
+$(SYNTH_DIR)/synth.sha: STAMP_TOOLS = gatesyn --version; echo grade $(CQE_GRADE);
 $(SYNTH_DIR)/synth.sha: STAMP_INPUTS = $(SYNTH_RTL) $(SYNTH_SCRIPT_INPUTS) $(SYNTH_LIB_FILES)
 
 # The run writes into its own folder, and a netlist that came out byte for byte
@@ -74,7 +80,7 @@ equiv: $(EQUIV_DIR)/verdict.txt
 
 # The layout's netlist is checked with scan shift off and without the scan
 # outputs, which the RTL ties low and the layout drives from the chains.
-LAYOUT_NETLIST ?= build/flow/results/asap7/cqe/base/6_final.v
+LAYOUT_NETLIST ?= build/flow/results/asap7/cqe/$(CQE_GRADE)/6_final.v
 LAYOUT_EQUIV_DIR := $(SYNTH_DIR)/equiv_layout
 
 define DROP_SCAN_OUT
