@@ -83,15 +83,15 @@ reason = "bit 191 is ignored in every beat: header bits 239:172 are unused, it i
 
 # committed hand-off views, written by make views
 [[rebuilt]]
-committed = "views/cqe.lef"
+committed = "views/cqe/cqe.lef"
 built = "build/flow/results/asap7/cqe/$variant/views/cqe.lef"
 
 [[rebuilt]]
-committed = "views/pin_order.csv"
+committed = "views/cqe/pin_order.csv"
 built = "build/flow/results/asap7/cqe/$variant/views/pin_order.csv"
 
 [[rebuilt]]
-committed = "views/cqe_*.lib"
+committed = "views/cqe/cqe_*.lib"
 built = "build/flow/results/asap7/cqe/$variant/views/cqe_*.lib"
 
 # faults of the own checks
