@@ -54,6 +54,11 @@ export PDN_TCL = $(CQE_FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(CQE_FLOW_DIR)/scan_stitch.tcl
+# The lockup latch's exception holds only once the chains are stitched, and
+# the later placement steps load the floorplan's SDC, so each reads the
+# constraints again before it times anything.
+export PRE_RESIZE_TCL = $(CQE_SDC_FILE)
+export PRE_DETAIL_PLACE_TCL = $(CQE_SDC_FILE)
 export POST_DETAIL_PLACE_TCL = $(CQE_FLOW_DIR)/place_report.tcl
 
 # clock tree

@@ -1,3 +1,9 @@
+# The clock tree step loads 3_place.sdc, which the flow copies from the
+# floorplan's SDC only when that is the newer file. It is written here with
+# the constraints read after stitching, so the tree step has the lockup
+# latch's exception from the start.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/3_place.sdc
+
 proc failing_endpoints { from to } {
   set file_name $::env(REPORTS_DIR)/3_place_${from}_to_$to.end
   report_checks -path_delay max -corner slow -from [get_clocks $from] -to [get_clocks $to] \
