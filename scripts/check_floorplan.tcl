@@ -9,6 +9,17 @@ set pin_layer M5
 set top_signal_layer M7
 set sync_stage {(^|\.)u_sync[^.]*\.stage\\?\[}
 
+# Both grades keep release 1.0's outline, pins and pin order, so that either
+# drops into the same place at the chip top.
+set reference_lef views/cqe/cqe.lef
+if { [info exists ::env(FLOW_REFERENCE_LEF)] } {
+  set reference_lef $::env(FLOW_REFERENCE_LEF)
+}
+set reference_pin_order views/cqe/pin_order.csv
+if { [info exists ::env(FLOW_REFERENCE_PIN_ORDER)] } {
+  set reference_pin_order $::env(FLOW_REFERENCE_PIN_ORDER)
+}
+
 set failures {}
 proc fail { message } {
   global failures
@@ -297,6 +308,178 @@ foreach x [dict get $groups scan] {
   }
 }
 pass "[dict size $places] pins checked on the south edge"
+
+# outline and pin shapes against the committed abstract
+proc shape_text { shape } {
+  lassign $shape layer x0 y0 x1 y1
+  return [format "%s (%.3f %.3f) (%.3f %.3f)" $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+proc same_shape { a b } {
+  if { [lindex $a 0] ne [lindex $b 0] } {
+    return 0
+  }
+  foreach i {1 2 3 4} {
+    if { abs([lindex $a $i] - [lindex $b $i]) > 1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set abstract NULL
+if { ![file readable $reference_lef] } {
+  fail "no abstract at $reference_lef"
+} elseif { [catch { read_lef $reference_lef } message] } {
+  fail "$reference_lef can't be read: $message"
+} else {
+  set abstract [[ord::get_db] findMaster [$block getName]]
+  if { $abstract eq "NULL" } {
+    fail "$reference_lef has no macro [$block getName]"
+  }
+}
+if { $abstract ne "NULL" } {
+  lassign [$abstract getOrigin] origin_x origin_y
+  set size [list $origin_x $origin_y [expr { $origin_x + [$abstract getWidth] }] \
+    [expr { $origin_y + [$abstract getHeight] }]]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  if { ![same_shape [concat die $outline] [concat die $size]] } {
+    fail [format "die (%.3f %.3f) (%.3f %.3f) is not the abstract's SIZE %.3f BY %.3f at (%.3f %.3f)" \
+      {*}[lmap value $outline { um $value }] [um [$abstract getWidth]] [um [$abstract getHeight]] \
+      [um $origin_x] [um $origin_y]]
+  } else {
+    pass [format "die %.3f x %.3f um equals the abstract's SIZE" [um [$die dx]] [um [$die dy]]]
+  }
+
+  set abstract_pins [dict create]
+  foreach mterm [$abstract getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set abstract_pins [$mterm getName] $shapes
+  }
+  set differing 0
+  set layout_names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    lappend layout_names $name
+    if { ![dict exists $abstract_pins $name] } {
+      fail "$name is not a pin of the abstract"
+      incr differing
+      continue
+    }
+    set remaining [dict get $abstract_pins $name]
+    set extra {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set found -1
+        for { set i 0 } { $i < [llength $remaining] } { incr i } {
+          if { [same_shape $shape [lindex $remaining $i]] } {
+            set found $i
+            break
+          }
+        }
+        if { $found < 0 } {
+          lappend extra $shape
+        } else {
+          set remaining [lreplace $remaining $found $found]
+        }
+      }
+    }
+    if { [llength $extra] > 0 || [llength $remaining] > 0 } {
+      set extra_text [join [lmap shape $extra { shape_text $shape }] {, }]
+      set missing_text [join [lmap shape $remaining { shape_text $shape }] {, }]
+      if { $differing < 5 } {
+        if { [llength $remaining] == 0 } {
+          fail "$name has $extra_text, which the abstract lacks"
+        } elseif { [llength $extra] == 0 } {
+          fail "$name lacks the abstract's $missing_text"
+        } else {
+          fail "$name has $extra_text where the abstract has $missing_text"
+        }
+      }
+      incr differing
+    }
+  }
+  foreach name [dict keys $abstract_pins] {
+    if { $name ni $layout_names } {
+      fail "the abstract's pin $name is not in the layout"
+      incr differing
+    }
+  }
+  if { $differing > 0 } {
+    fail "$differing of [llength $layout_names] pins differ from the abstract $reference_lef"
+  } else {
+    pass "[llength $layout_names] pins match the abstract's layers and shapes within one database unit"
+  }
+}
+
+# pin order of the committed view
+set edge_rank {south 0 east 1 north 2 west 3}
+set layout_order {}
+foreach name [dict keys $places] {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { [$box yMin] == [$die yMin] } {
+    lassign [list south $x] edge along
+  } elseif { [$box xMax] == [$die xMax] } {
+    lassign [list east $y] edge along
+  } elseif { [$box yMax] == [$die yMax] } {
+    lassign [list north [expr { -$x }]] edge along
+  } else {
+    lassign [list west [expr { -$y }]] edge along
+  }
+  lappend layout_order [list $name [dict get $edge_rank $edge] $along $edge \
+    [[$box getTechLayer] getName] [um $x]]
+}
+set layout_order [lsort -integer -index 2 $layout_order]
+set layout_order [lsort -integer -index 1 $layout_order]
+
+set reference_order {}
+if { ![file readable $reference_pin_order] } {
+  fail "no pin order at $reference_pin_order"
+} else {
+  set order_file [open $reference_pin_order]
+  foreach line [split [read $order_file] \n] {
+    if { [regexp {^\s*(#|$)} $line] || [regexp {^order,port,} $line] } {
+      continue
+    }
+    if { [regexp {^(\d+),([^,]+),([^,]+),(-?[0-9.]+),(\w+)$} [string trim $line] -> number port layer x edge] } {
+      lappend reference_order [list $number $port $layer $x $edge]
+    } else {
+      fail "$reference_pin_order: unparsed line '$line'"
+    }
+  }
+  close $order_file
+  set reference_order [lsort -integer -index 0 $reference_order]
+  set misplaced 0
+  set count [expr { max([llength $reference_order], [llength $layout_order]) }]
+  for { set i 0 } { $i < $count } { incr i } {
+    lassign [lindex $reference_order $i] number port layer x edge
+    lassign [lindex $layout_order $i] name rank along layout_edge layout_layer layout_x
+    if { $port ne $name } {
+      if { $misplaced < 5 } {
+        fail "pin [expr { $i + 1 }] along the edges is '$name' in the layout, '$port' in $reference_pin_order"
+      }
+      incr misplaced
+    } elseif { $layer ne $layout_layer || $edge ne $layout_edge || abs($x - $layout_x) > 1.0 / $dbu + 1e-9 } {
+      if { $misplaced < 5 } {
+        fail [format "%s is on %s at %.3f um on the %s edge, %s has %s at %.3f um on the %s edge" $name \
+          $layout_layer $layout_x $layout_edge $reference_pin_order $layer $x $edge]
+      }
+      incr misplaced
+    }
+  }
+  if { $misplaced > 0 } {
+    fail "$misplaced of $count pins differ from the pin order $reference_pin_order"
+  } else {
+    pass "$count pins in the order, on the layers and at the places of $reference_pin_order"
+  }
+}
 
 # routing layers
 set top_routing [setting MAX_ROUTING_LAYER]
