@@ -2,7 +2,7 @@
 Flathead-CQE design review
 ==========================
 
-The plan was reviewed against the requirements alone by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R11 were found on the plan and findings S1 to S5 on the plan with those fixes. Finding S6 was found on the change to the scan chains that balances them through a lockup latch, reviewed against the requirements and the plan before the chains were changed. Every fix is part of the Flathead-CQE specification and the Flathead-CQE interface.
+The plan was reviewed against the requirements alone by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R11 were found on the plan and findings S1 to S5 on the plan with those fixes. Finding S6 was found on the change to the scan chains that balances them through a lockup latch, reviewed against the requirements and the plan before the chains were changed. Findings G1 to G6 were found on the specification of the speed grade ``cqe_fast``, read against the requirements and the plan with the timing of release 1.0's RTL laid out at 0.833 ns, before any change for the grade. Every fix is part of the Flathead-CQE specification and the Flathead-CQE interface.
 
 The last column names the testbench run (``+test=NAME``) or other check that covers each finding. A finding's coverage is only as good as that run or check. Every one of the twelve bench runs passed in the release run of release 1.0 (commit a0ac153), which the run table records, as did the routed timing in both modes. The floorplan and scan target check and the scan-shift check pass with the chains balanced.
 
@@ -100,3 +100,33 @@ The last column names the testbench run (``+test=NAME``) or other check that cov
      - high
      - A false path in functional mode alone, from ``fab_clk`` through the latch's output to ``core_clk``, with its reason (``scan_en`` is 0, so that scan input is never taken). ``scan_in[3]`` is timed on ``fab_clk`` in both modes. The latch is listed as allowed, the own checks trace chains through exactly one lockup latch on ``fab_clk`` in chain 3 and fail a balance under 10%, and the tester's clock skew and duty cycle are stated in the integration notes.
      - sign-off timing in both modes at SS and FF, the scan-shift check through all 16 chains, the floorplan and scan target check
+   * - G1
+     - The grade's layout of release 1.0's RTL at 0.833 ns misses hold at FF by 7.8 ps at 13 endpoints, 35.6 ps in all, every one from lane 3's streamer staging register to its SRAMs' write-data pins. The flow saw 7 of them by 4.9 ps. Release 1.0 had +9.8 ps.
+     - high
+     - Hold is repaired in the layout of the grade, and the repaired layout is timed again at SS, since a hold buffer on a multiplier stage costs setup. The miss stays in the pending list until the sign-off passes.
+     - sign-off hold at FF in both modes and setup at SS on ``cqe_fast``, Vt-mix of the repaired layout
+   * - G2
+     - Witness beats share the inbound link. At 1.2 GHz the link gives at most 0.859 nonzeros per lane per cycle on nonzero beats, so a pass of 4,096 witness elements (512 beats) and 2,048 rows of 12 (6,144 nonzero beats) is bounded by 0.859 x 6144 / 6656 = 0.793, below 0.8, though its rows are long.
+     - high
+     - The specification states the link bound with witness beats and the condition of at least 6.74 nonzeros per witness element for the grade (2.9 for ``cqe``). The bench is locked, so the grade's figure is that of its workload, recorded with the share of the link that it uses.
+     - ``workload`` at 0.833 ns and the Speed grade section of the specification
+   * - G3
+     - The plan expects more stages for the multipliers, the combine unit's products and the point sum at 0.833 ns, and the reason given for adding none did not hold for every path: on the lane multiplier's first stage the clock loses 28 ps of the 45 ps allowed, and the flow's margin was 4.9 ps.
+     - medium
+     - The specification gives the measured reason for each kind of path (LVT share, clock loss of 0 ps to 28 ps) and keeps no stage added while every setup endpoint of the grade passes at sign-off. The clock tree is designed to cut the unshared part of these paths, with the loss recorded before and after.
+     - sign-off setup at SS on ``cqe_fast``, the worst-path tables of the grade
+   * - G4
+     - Only the timing group ran on the grade's baseline, so the zero-SLVT rule, IR drop at the faster clock, DRC, LVS, crossings, equivalence, scan shift and the four-state run were unmeasured, and switching power rises by 1.2/1.05 at the same activity.
+     - medium
+     - The whole sign-off and the own checks run on ``cqe_fast`` as on ``cqe``, and every miss stands in the pending list with its figure.
+     - the whole sign-off run of ``cqe_fast`` and ``make signoff``
+   * - G5
+     - The constraints take the grade from ``CQE_GRADE`` and fall back to ``cqe``'s values without it. A timing session of the grade that forgets it times ``core_clk`` at 0.952 ns, and path 1 of the grade would read 136 ps of slack instead of 17.5 ps.
+     - medium
+     - The grade's sign-off configuration sets the variable in each mode, and its clock check fails a ``core_clk`` slower than the grade's 0.833 ns. The grade's hand-off constraints are standalone, with 833 ps as a number, and its hand-off check runs them in a fresh session.
+     - sign-off clocks group of ``cqe_fast``, the hand-off SDC check of the grade
+   * - G6
+     - The grade places about 1,600 more cells than ``cqe`` in the same outline, and its utilization was not stated. At about 0.13 um2 a cell this is about 0.8 points more.
+     - low
+     - The specification states that the grade's utilization is what its cells give, held to 66% +/- 2 by the floorplan check, and the README gives the measured figure.
+     - floorplan and scan target check on ``cqe_fast``

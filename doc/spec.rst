@@ -273,7 +273,7 @@ Clocks
      - Domain
    * - core clock
      - ``core_clk``
-     - 0.952 ns (1.05 GHz)
+     - 0.952 ns (1.05 GHz), 0.833 ns (1.2 GHz) in ``cqe_fast``
      - every unit but the link side of the fabric port
    * - fabric clock
      - ``fab_clk``
@@ -523,7 +523,7 @@ The multiplier and accumulator stages use LVT flops. Clock-gate enable paths are
 
 The link ports are registered at the pins. An input has 909 - 400 - 30 = 479 ps from the port to its first register, and an output has 909 - 450 - 30 = 429 ps from its register to the port. In ``shift`` the scan ports have 3 ns of the 10 ns period.
 
-Gray-coded FIFO pointers, the reset synchronizer inputs and the handshake signals between the clocks are bounded by a maximum delay of 0.909 ns, the shorter period, with no hold check. A pointer's bits then settle within one cycle of either clock, so a synchronizer never samples two changes of one pointer at once.
+Gray-coded FIFO pointers, the reset synchronizer inputs and the handshake signals between the clocks are bounded by a maximum delay of 0.909 ns, the shorter period, with no hold check (0.833 ns in ``cqe_fast``). A pointer's bits then settle within one cycle of either clock, so a synchronizer never samples two changes of one pointer at once.
 
 Link flow control
 =================
@@ -582,6 +582,41 @@ Sizing
 The first synthesis counts cells at L = 4, and the count is recorded in the run table. L is then set within 2 to 4 to come nearest the 85,000 instances. If L = 4 is still well off, the planned size is corrected in this specification. The design is neither padded nor cut.
 
 The size target of about 85,000 instances is an estimate and is counted as the placed standard cells without fill and tap cells, so scan flops, clock-tree buffers and repair buffers are included, and the 25 SRAM macros are counted apart. Sign-off reports this figure as its placed cell count. The locked cell limit of the sign-off configuration is a ceiling at twice the planned size, because synthesis settings alone move the count by about half. It is not the size target.
+
+Speed grade
+===========
+
+The speed grade ``cqe_fast`` is the same block with ``core_clk`` at 0.833 ns (1.2 GHz) at SS, 0.63 V, 100 C. Every other target is that of ``cqe``: ``fab_clk``, the modes, the uncertainties, the port budgets, RVT and LVT cells only, scan, the IR drop limit, the layers, the function, the interface and L = 4. The outline, the pins and the pin order are those of ``cqe``, so the grade takes the same place at the chip top. Crossings and asynchronous inputs are bounded by 0.833 ns, the shortest period. The grade is built from the same RTL and scripts with ``CQE_GRADE=fast``. The constraints then set ``core_clk`` to 833 ps and the crossing bound to 833 ps, synthesis maps for 833 ps, and the layout runs as the flow variant ``fast``.
+
+.. list-table:: Stage budget at 0.833 ns
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item (ps)
+     - ``cqe``
+     - ``cqe_fast``
+   * - period
+     - 952
+     - 833
+   * - setup uncertainty, skew, flop clock to output and setup, derate on the unshared clock tree
+     - 229
+     - 229
+   * - left for the data path
+     - 723
+     - 604
+   * - logic, after the 5% data-path derate
+     - 689
+     - 575
+
+The layout of release 1.0's RTL at 0.833 ns meets setup at SS with 17.5 ps to spare. Its worst stages are the ones that the plan names: the first stage of the combine unit's multipliers (partial products and the first compression, from the multiset product registers) and the first stage of the lanes' multipliers (from the operand registers). Their data paths take 708 ps to 763 ps, more than the budget, because the budget's figures are not all spent. The stages use LVT flops and cells (about half of the path cells), and the clock loses 0 ps to 28 ps on these paths beyond the setup uncertainty, against the 45 ps of skew and derate that the budget allows. The grade's setup margin therefore rests on the clock tree and on the LVT share, which rises from about 20% of the cells at 0.952 ns to about 26%.
+
+No stage is added for the grade, because no setup endpoint of the grade's layout fails. The modular multiplier keeps its three stages, and the combine unit's products, the point sum, the row completion, the accumulator banks, the reorder windows and the gather latency of 4 cycles are those of ``cqe``. The accumulator's add and feedback stay at one cycle. The grade has no RTL parameter, and its RTL is that of ``cqe``. Hold at FF is closed by the layout alone, since the faster cells and the 0.833 ns tree leave less hold margin at the SRAM data pins.
+
+The constraints take the grade from the environment variable ``CQE_GRADE`` and give ``cqe``'s values without it. The sign-off configuration of ``cqe_fast`` sets it in both modes, and its clock check fails on a ``core_clk`` slower than 0.833 ns. The hand-off constraints of the grade carry 833 ps as a number.
+
+At 0.833 ns the inbound link binds the rate. The link carries one beat a ``fab_clk`` cycle with one slot for each lane and one header in every 16 beats, 4 x 1.1 GHz x 15/16 = 4.125 G nonzeros/s. The core pops up to 4 x 1.2 GHz x 15/16 = 4.5 G. On nonzero beats alone the link allows 1.1/1.2 x 15/16 = 0.859 nonzeros per lane per cycle, and the target of 0.8 (3.84 G nonzeros/s) uses 93% of it. Witness beats share the link, eight elements a beat, so a pass with N nonzero beats and n witness elements reaches at most 0.859 x N / (N + n/8). The grade meets 0.8 only with at least 6.74 nonzeros per witness element loaded on the link, against 2.9 for ``cqe``, where the core's pop rate of one beat a cycle binds. The workload run's figure at 0.833 ns and the share of the link that it uses are recorded in the run table.
+
+The grade's utilization is what its cells give in ``cqe``'s outline, and the floorplan check holds it to the same 66% +/- 2 as ``cqe``.
 
 Verification
 ============

@@ -63,7 +63,7 @@ proc collect {side args} {
         }
         regexp {[\^v](?:max|min) \S+ ([\^v])} [[$end path] tag] -> edge
         lappend found [dict create start $start port [$start is_top_level_port] slack [get_property $end slack] \
-            capture [ps [$end target_clk_delay]] bound [$end is_path_delay] edge [expr {$edge eq "v" ? "fall" : "rise"}] \
+            capture [ps [$end target_clk_delay]] clock_skew [ps [$end clk_skew]] bound [$end is_path_delay] edge [expr {$edge eq "v" ? "fall" : "rise"}] \
             trail $trail end [get_full_name [get_property $end endpoint]]]
     }
     return $found
@@ -114,7 +114,8 @@ proc measure {path side} {
     set end_name [bare [regsub {/D$} $end {}]]
     if {[regexp {^(.*)(/\w+(?:\[\d+\])?)$} $end -> owner pin] && $pin ne "/D"} { set end_name [bare $owner]$pin }
     set skew [expr {$launch eq "" || [dict get $path bound] ? "n/a" : [format %.1f [expr {[dict get $path capture] - $launch}]]}]
-    dict create start $name end $end_name depth [dict size $cells] cell $cell wire $wire skew $skew \
+    set net_skew [expr {$skew eq "n/a" ? "n/a" : [format %.1f [dict get $path clock_skew]]}]
+    dict create start $name end $end_name depth [dict size $cells] cell $cell wire $wire skew $skew net_skew $net_skew \
         wire_load [expr {100.0 * $wire_load / max(1e-9, $wire_load + $pin_load)}] \
         slack [dict get $path slack] cells [dict values $cells] unit [unit $end]
 }
@@ -160,9 +161,9 @@ proc path_table {paths} {
     foreach path $paths {
         lappend rows [list [incr index] [dict get $path start] [dict get $path end] [dict get $path depth] \
             [format %.1f [dict get $path cell]] [format %.1f [dict get $path wire]] [format %.0f [dict get $path wire_load]] \
-            [dict get $path skew] [format %.1f [dict get $path slack]]]
+            [dict get $path skew] [dict get $path net_skew] [format %.1f [dict get $path slack]]]
     }
-    table {# Startpoint Endpoint Cells {Cell (ps)} {Wire (ps)} {Wire load (%)} {Skew (ps)} {Slack (ps)}} $rows
+    table {# Startpoint Endpoint Cells {Cell (ps)} {Wire (ps)} {Wire load (%)} {Skew (ps)} {Clock skew (ps)} {Slack (ps)}} $rows
 }
 
 # what the paths have in common: units, the share of cell delay, threshold flavours and cell types
