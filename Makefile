@@ -32,15 +32,19 @@ views: flow-views
 .PHONY: handoff
 handoff: handoff-set
 
-# Sign-off from a clean checkout: the hand-off set, the own checks of the
-# layout and the netlists, then the whole sign-off run. Every step runs, and
-# any failure fails the target at the end.
+# Sign-off from a clean checkout, for the level cqe (grade base) and then the
+# level cqe_fast (grade fast): the hand-off set, the own checks of the layout
+# and the netlists, then the whole sign-off run. Every step runs, and any
+# failure fails the target at the end.
+SIGNOFF_GRADES := base fast
 SIGNOFF_STEPS := handoff flow-check flow-route-check scan-shift xcheck gate-edge flow-signoff-run
 
 signoff:
 	status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step CQE_GRADE=$$grade || { echo "signoff: $$step of grade $$grade failed"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 

@@ -25,18 +25,21 @@ step() {
 step model-tests python3 -m pytest -q -p no:cacheprovider model
 step model-cases make --no-print-directory model
 
-# RTL and bench, with mutants and coverage
-step function signoff run signoff/cqe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-
-# synthesis, threshold mix and the proof against the RTL
-step synthesis make --no-print-directory synth vtmix equiv
-
-# layout through detailed routing, its checks, the early sign-off and the proof of the routed netlist
-step layout make --no-print-directory flow-ci
-
-# own checks of the routed netlist and the RTL
-step scan-shift make --no-print-directory scan-shift
-step four-state make --no-print-directory xcheck
+# each level: RTL and bench with mutants and coverage, synthesis with its
+# threshold mix and proof, the layout through routing with its checks, the
+# early sign-off and the proof of the routed netlist, and the own checks
+for level in cqe cqe_fast; do
+  grade=base
+  if [ "$level" = cqe_fast ]; then
+    grade=fast
+  fi
+  step "$level function" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+    --out "build/signoff/ci-function-$level"
+  step "$level synthesis" make --no-print-directory synth vtmix equiv CQE_GRADE=$grade
+  step "$level layout" make --no-print-directory flow-ci CQE_GRADE=$grade
+  step "$level scan-shift" make --no-print-directory scan-shift CQE_GRADE=$grade
+  step "$level four-state" make --no-print-directory xcheck CQE_GRADE=$grade
+done
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${missed[*]}"
