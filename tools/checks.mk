@@ -1,4 +1,4 @@
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks/$(CQE_LEVEL)
 CHECKS_THREADS := 2
 CHECKS_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_KIT_MODELS = $(wildcard $(CHECKS_CELL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CHECKS_CELL_DIR)/empty.v

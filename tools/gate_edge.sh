@@ -11,7 +11,7 @@ failures=0
 for run in "$@"; do
   log=$work/$run.log
   poppy sim -f tb/files.f tb/gate_edge_check.sv --top cqe_tb --seed 1 --threads 1 \
-    --build-threads "$threads" --cache "$work/poppy_cache" +test="$run" +period_ns=0.952 > "$log" 2>&1
+    --build-threads "$threads" --cache "$work/poppy_cache" +test="$run" +period_ns="${CQE_CORE_PERIOD_NS:-0.952}" > "$log" 2>&1
   status=$?
   edges=$(grep -c 'without a source clock edge' "$log")
   if [ "$status" -ne 0 ] || [ "$edges" -ne 0 ] || ! grep -q '^BENCH PASS' "$log"; then

@@ -5,8 +5,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 runs="workload short_rows model order window core_reset link_reset both_resets malformed limits next_pass held_results"
-period=0.952
-build=build/bench
+period=${CQE_CORE_PERIOD_NS:-0.952}
+build=build/bench/${CQE_GRADE:-base}
 logs=$build/logs
 verilator_dir=$build/verilator
 mkdir -p "$logs" "$verilator_dir"

@@ -3,6 +3,8 @@
 # environment.
 CQE_GRADE ?= base
 export CQE_GRADE
+CQE_CORE_PERIOD_NS := $(if $(filter fast,$(CQE_GRADE)),0.833,0.952)
+export CQE_CORE_PERIOD_NS
 CQE_LEVEL := cqe$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))
 SYNTH_DIR := build/synth$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))
 SYNTH_RTL := rtl/cqe_pkg.sv $(filter-out rtl/cqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
