@@ -68,6 +68,7 @@ set_output_delay {*}$core -min 0 $core_scan_out
 # scan_en is 0 in functional mode, so the scan input that chain 3's lockup latch drives is never taken. The crossing from fab_clk to core_clk has the same bound as the others, and has no hold relation. The latch exists once the chains are stitched, and the flow reads these constraints again from then on.
 set lockup_latches [get_cells -quiet {scan_lockup_*}]
 if {[llength $lockup_latches] > 0} {
-  set_max_delay $crossing_bound -ignore_clock_latency -from $lockup_latches
-  set_false_path -hold -from $lockup_latches
+  set lockup_loads [get_fanout -from [get_pins -of_objects $lockup_latches -filter "direction == output"] -endpoints_only -flat]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $lockup_latches -to $lockup_loads
+  set_false_path -hold -from $lockup_latches -to $lockup_loads
 }
