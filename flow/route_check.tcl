@@ -2,6 +2,8 @@
 # pending list covers is reported as listed, and any other fails the check.
 # Keys follow the sign-off's NAME:CHECK:ITEM, and a row may name a check alone.
 set mode $::env(CQE_MODE)
+set ::level cqe
+if { [info exists ::env(CQE_LEVEL)] } { set ::level $::env(CQE_LEVEL) }
 set stem $::env(CQE_CHECK_STEM)
 set verdict_file $::env(REPORTS_DIR)/route_check_$mode.txt
 set findings {}
@@ -62,7 +64,7 @@ foreach command $queries {
   rename ::counted_$command ::$command
 }
 foreach query $empty_queries {
-  finding cqe:sdc:matches/$mode "matches nothing: $query"
+  finding $::level:sdc:matches/$mode "matches nothing: $query"
 }
 
 # parasitics of the final extraction, read by each corner
@@ -79,7 +81,7 @@ set gaps [open $setup_report]
 set lines [lsearch -all -inline -not [split [read $gaps] \n] {}]
 close $gaps
 if { [llength $lines] > 0 } {
-  finding cqe:constrained/$mode "constraint gaps, see $setup_report: [lindex $lines 0]"
+  finding $::level:constrained/$mode "constraint gaps, see $setup_report: [lindex $lines 0]"
 }
 
 # slack at each corner
@@ -95,7 +97,7 @@ foreach corner $::env(CORNERS) {
       }
     }
     if { $worst ne "" && $worst < 0 } {
-      finding cqe:slack:$check/$mode/$corner [format "worst %s slack %.1f ps" $check $worst]
+      finding $::level:slack:$check/$mode/$corner [format "worst %s slack %.1f ps" $check $worst]
     }
   }
 }
@@ -106,7 +108,7 @@ if { $mode eq "func" } {
   file delete $placement_report
   if { [catch { check_placement -verbose -report_file_name $placement_report } message] \
     || ([file exists $placement_report] && [file size $placement_report] > 0) } {
-    finding cqe:placement "illegal placement, see $placement_report"
+    finding $::level:placement "illegal placement, see $placement_report"
   }
   set core [$block getCoreArea]
   set macros {}
@@ -118,17 +120,17 @@ if { $mode eq "func" } {
       set a [$inst getBBox]
       set b [$other getBBox]
       if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
-        finding cqe:macros "[$inst getName] overlaps [$other getName]"
+        finding $::level:macros "[$inst getName] overlaps [$other getName]"
       }
     }
     lappend macros $inst
     set box [$inst getBBox]
     if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] \
       || [$box yMax] > [$core yMax] } {
-      finding cqe:macros "[$inst getName] lies outside the core"
+      finding $::level:macros "[$inst getName] lies outside the core"
     }
     if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
-      finding cqe:macros "[$inst getName] is [$inst getPlacementStatus], not fixed"
+      finding $::level:macros "[$inst getName] is [$inst getPlacementStatus], not fixed"
     }
   }
 
@@ -143,18 +145,18 @@ if { $mode eq "func" } {
       set net [$iterm getNet]
       if { $net eq "NULL" || [$net getSigType] ne $type } {
         if { $loose < 5 } {
-          finding cqe:grid "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+          finding $::level:grid "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
         }
         incr loose
       }
     }
   }
   if { $loose > 5 } {
-    finding cqe:grid "[expr { $loose - 5 }] more supply pins off their nets"
+    finding $::level:grid "[expr { $loose - 5 }] more supply pins off their nets"
   }
   foreach net_name {VDD VSS} {
     if { [catch { check_power_grid -net $net_name } message] } {
-      finding cqe:grid "$net_name grid is not connected: $message"
+      finding $::level:grid "$net_name grid is not connected: $message"
     }
   }
 
@@ -172,7 +174,7 @@ if { $mode eq "func" } {
     }
   }
   if { [llength $unrouted] > 0 } {
-    finding cqe:routing:opens "[llength $unrouted] nets unrouted, such as [lindex $unrouted 0]"
+    finding $::level:routing:opens "[llength $unrouted] nets unrouted, such as [lindex $unrouted 0]"
   }
 
   # the router's markers, checked afresh
@@ -186,7 +188,7 @@ if { $mode eq "func" } {
     close $drc
   }
   if { $markers > 0 } {
-    finding cqe:routing:rules "$markers router markers, see $drc_report"
+    finding $::level:routing:rules "$markers router markers, see $drc_report"
   }
 }
 

@@ -145,7 +145,7 @@ needs = ["build/flow/results/asap7/cqe/$variant/3_place.odb", "build/flow/$varia
 name = "unmatched_exception"
 patch = "tests/faults/sdc_no_match.patch"
 command = "make CQE_GRADE=fast -o flow-final flow-route-check FLOW_VARIANT=$variant FLOW_THREADS=1"
-says = "FAIL cqe:sdc:matches/func: matches nothing"
+says = "FAIL cqe_fast:sdc:matches/func: matches nothing"
 needs = ["build/flow/results/asap7/cqe/$variant/6_final.odb", "build/flow/results/asap7/cqe/$variant/6_final.spef"]
 
 [[fault]]
