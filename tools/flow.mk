@@ -132,7 +132,7 @@ FLOW_MODES := func shift
 flow-route-check: flow-final
 	$(foreach m,$(FLOW_MODES),rm -f $(FLOW_REPORTS)/route_check_$(m).txt && \
 		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/route_check.tcl) RUN_LOG_NAME_STEM=8_route_check_$(m) \
-		CQE_MODE=$(m) CQE_SDC=$(abspath constraints/$(m).sdc) CQE_CHECK_STEM=$(FLOW_CHECK_STEM) \
+		CQE_MODE=$(m) CQE_SDC=$(abspath constraints/$(m).sdc) CQE_CHECK_STEM=$(FLOW_CHECK_STEM) CQE_LEVEL=$(CQE_LEVEL) \
 		CQE_PENDING=$(abspath $(wildcard signoff/pending)) > /dev/null &&) true
 	cat $(foreach m,$(FLOW_MODES),$(FLOW_REPORTS)/route_check_$(m).txt)
 	$(foreach m,$(FLOW_MODES),grep -q '^ROUTE CHECK PASSED' $(FLOW_REPORTS)/route_check_$(m).txt &&) true
