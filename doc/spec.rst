@@ -222,7 +222,7 @@ The table SRAM has one port, and a row's weight is two words, so at L = 4 the ro
 - three reads in consecutive cycles when a pass starts, of words 64 and 65 (gamma^32) and word 66 + k/2 (Zinv_k), which are held in registers for the pass,
 - two reads in consecutive cycles for each row r, of words 2j and 2j + 1 with j = r mod 32, in the row's two ops.
 
-The enable is low in every other cycle, also between passes and while the combine unit waits for rows. The first row's reads come at least five cycles after the last constant, and the next pass starts only after the result has left, so two reads in consecutive cycles are always successive words of one of these sequences: 2j then 2j + 1, 2j + 1 then the next row's 2j + 2 (word 63 then word 0), 64 then 65, or 65 then 66 + k/2. A reset only removes accesses from the schedule and never joins two of them. The table SRAM's simulation model checks this rule from the first table beat on, which is four writes of successive words in consecutive cycles, and a read that breaks it fails the testbench run.
+The enable is low in every other cycle, also between passes and while the combine unit waits for rows. The first row's reads come at least five cycles after the last constant, and the next pass starts only after the result has left, so two reads in consecutive cycles are always successive words of one of these sequences: 2j then 2j + 1, 2j + 1 then the next row's 2j + 2 (word 63 then word 0), 64 then 65, or 65 then 66 + k/2. A reset only removes accesses from the schedule and never joins two of them. The table SRAM's simulation model holds every cycle with the enable asserted to this schedule from the first table beat on, which is four writes of successive words in consecutive cycles. The end of a pass is not seen at the SRAM, so the model takes a pass as open from its read of word 64 until the next write or read of word 64, and the first row's reads must come at least five cycles after the last constant. A pass cut inside its constants or inside a row's two reads may be followed only by a write or a read of word 64, after at least 16 cycles with the enable low. Any other access fails the testbench run.
 
 When a result and a status beat are ready in one cycle, the output arbiter writes the result first.
 

@@ -152,6 +152,11 @@ command = "make gate-edge CHECKS_THREADS=1"
 says = "without a source clock edge"
 
 [[fault]]
+name = "table_stuck_enable"
+patch = "tests/faults/table_stuck_enable.patch"
+fails = "bench"
+
+[[fault]]
 name = "handoff_sdc_renamed_port"
 build = "sed -i 's/get_ports {in_credit}/get_ports {in_credits}/' build/handoff/cqe_func.sdc"
 command = "make handoff-sdc-check"
