@@ -1,16 +1,17 @@
-run,commit,stage,wns_core_ps,wns_fab_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
-001-first-synthesis,972e53c,synthesis,,,,,,,12662,,runs/001-first-synthesis.rst
-002-trial-placement,6db85c5,placement,-20.6,0,-39.9,,0 (104% worst cell),,,66.7,runs/002-trial-placement.rst
-003-run1,bf96797,global route,20.1,138.9,0,10.3,0 (107% worst cell),,,68,runs/003-first-routing.rst
-003-run2,bf96797,final,27.2,164.3,0,3.9,0,0,,,runs/003-first-routing.rst
-003-run3ab,bf96797,detailed route (stopped),-989,-399,,,,,,,runs/003-first-routing.rst
-003-run3c,bf96797,final,27.9,166,0,6.4,0,0,,,runs/003-first-routing.rst
-003-run4,bf96797,final,27.1,162.2,0,9.1,0,0,,,runs/003-first-routing.rst
-003-run6,bf96797,final,32.1,191.2,0,11.1,0,0,15294,68.2,runs/003-first-routing.rst
-004-signoff1,bf96797,sign-off,43.2,,0,10.1,0,0,15294,68.2,runs/004-first-signoff.rst
-005-lane-count,eb1efa8,placement,0,0,0,,,,,,runs/004-first-signoff.rst
-004-signoff2,7344f2e,sign-off,44.3,,0,8.1,0,0,15296,68.2,runs/004-first-signoff.rst
-005-rtl-freeze,eb1efa8,freeze,,,,,,,15296,68.2,runs/005-rtl-freeze.rst
-007-scan-latch,5563eba,sign-off (timing only),40.2,,0,10.3,0,0,,,runs/007-scan-balance.rst
-008-recorded,93ba18c,sign-off (whole),46.3,,0,9.8,0,0,15266,66.9,runs/008-closure-signoff.rst
-009-release,a0ac153,sign-off (release),46.3,,0,9.8,0,0,15266,66.9,runs/009-release.rst
+level,run,commit,stage,wns_core_ps,wns_fab_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+cqe,001-first-synthesis,972e53c,synthesis,,,,,,,12662,,runs/001-first-synthesis.rst
+cqe,002-trial-placement,6db85c5,placement,-20.6,0,-39.9,,0 (104% worst cell),,,66.7,runs/002-trial-placement.rst
+cqe,003-run1,bf96797,global route,20.1,138.9,0,10.3,0 (107% worst cell),,,68,runs/003-first-routing.rst
+cqe,003-run2,bf96797,final,27.2,164.3,0,3.9,0,0,,,runs/003-first-routing.rst
+cqe,003-run3ab,bf96797,detailed route (stopped),-989,-399,,,,,,,runs/003-first-routing.rst
+cqe,003-run3c,bf96797,final,27.9,166,0,6.4,0,0,,,runs/003-first-routing.rst
+cqe,003-run4,bf96797,final,27.1,162.2,0,9.1,0,0,,,runs/003-first-routing.rst
+cqe,003-run6,bf96797,final,32.1,191.2,0,11.1,0,0,15294,68.2,runs/003-first-routing.rst
+cqe,004-signoff1,bf96797,sign-off,43.2,,0,10.1,0,0,15294,68.2,runs/004-first-signoff.rst
+cqe,005-lane-count,eb1efa8,placement,0,0,0,,,,,,runs/004-first-signoff.rst
+cqe,004-signoff2,7344f2e,sign-off,44.3,,0,8.1,0,0,15296,68.2,runs/004-first-signoff.rst
+cqe,005-rtl-freeze,eb1efa8,freeze,,,,,,,15296,68.2,runs/005-rtl-freeze.rst
+cqe,007-scan-latch,5563eba,sign-off (timing only),40.2,,0,10.3,0,0,,,runs/007-scan-balance.rst
+cqe,008-recorded,93ba18c,sign-off (whole),46.3,,0,9.8,0,0,15266,66.9,runs/008-closure-signoff.rst
+cqe,009-release,a0ac153,sign-off (release),46.3,,0,9.8,0,0,15266,66.9,runs/009-release.rst
+cqe_fast,010-fast-baseline,6b10d9e,sign-off (timing only),17.5,216.5,0,-7.8,0,0,,,runs/010-fast-baseline.rst
