@@ -62,7 +62,9 @@ export PRE_DETAIL_PLACE_TCL = $(CQE_SDC_FILE)
 export POST_DETAIL_PLACE_TCL = $(CQE_FLOW_DIR)/place_report.tcl
 
 # clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# LVT tree buffers take about 70 ps off the 340 ps insertion delay at SS, and
+# with it a fifth of the derate that the unshared part of each path carries.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CQE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(CQE_FLOW_DIR)/cts_post.tcl

@@ -77,6 +77,7 @@ proc arrival_spread { pins mean } {
 set block [ord::get_db_block]
 set sram_buffer [lindex $::env(CTS_BUF_LIST) end]
 set index 0
+set sram_feeds {}
 foreach entry $::sram_clock_nets {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -113,6 +114,7 @@ foreach entry $::sram_clock_nets {
   lassign [nearest_row_point [$pin_box xCenter] [$pin_box yCenter]] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  lappend sram_feeds [list $buffer $clock_pin]
   utl::info FLW 9052 [format "%s clocked by %s from %s, %.1f um from its pin." $inst_name $name \
     [$parent getName] [to_um [expr { abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter]) }]]]
 }
@@ -235,6 +237,39 @@ set ::clock_tree_built 1
 source $::env(CQE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM clock arrival
+# While an SRAM's clock comes more than 10 ps after the registers' mean, its
+# buffer is fed from one buffer further up the tree, because a late clock eats
+# into the macro's 50 ps hold time. A witness bank's buffer drives 42 um of
+# wire to its pin and ends up a stage or so higher.
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  set mean [expr { $sum / $count }]
+  set moved 0
+  foreach feed $sram_feeds {
+    lassign $feed buffer clock_pin
+    set late [expr { [get_property [get_pins "[[$clock_pin getInst] getName]/clk"] arrival_max_rise] - $mean }]
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if { $late <= 10.0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    incr moved
+    utl::info FLW 9055 [format "%s %+.1f ps after the mean, fed from %s now." [$buffer getName] $late [$upper getName]]
+  }
+  estimate_parasitics -placement
+  if { $moved == 0 } {
+    break
+  }
+}
 
 repair_timing_helper
 detailed_placement
