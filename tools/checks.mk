@@ -54,9 +54,9 @@ xcheck: $(XCHECK_NETLIST) $(CHECKS_DIR)/lvt_cells.v
 		$(CHECKS_NETLIST_MODELS) $(XCHECK_NETLIST)
 
 # worst paths of the signed-off layout, one timer session a mode and corner
-WORST_DIR := build/worst-paths
+WORST_DIR := build/worst-paths/$(CQE_LEVEL)
 WORST_THREADS := 4
-WORST_SIGNOFF ?= build/signoff/cqe
+WORST_SIGNOFF ?= build/signoff/$(CQE_LEVEL)
 WORST_NETLIST ?= $(WORST_SIGNOFF)/layout/final.v
 WORST_SPEF_DIR ?= $(WORST_SIGNOFF)/parasitics
 WORST_SIGNOFF_JSON ?= $(WORST_SIGNOFF)/report.json
