@@ -39,6 +39,44 @@ foreach name $::env(CQE_CLOCKS) {
   }
 }
 
+# Port slacks against the flow's session of this mode and corner, which read
+# the committed constraints on the routed DEF. They are compared before the
+# clock gates' test enables are touched below, as that session left them.
+set tolerance 0.01
+set reference [open $::env(CQE_REFERENCE)]
+set rows [split [string trim [read $reference]] \n]
+close $reference
+if { ![llength $rows] } {
+  lappend failures "no port slacks in $::env(CQE_REFERENCE)"
+}
+set compared 0
+set worst 0.0
+foreach row $rows {
+  lassign $row name expected(max) expected(min)
+  set port [get_ports -quiet $name]
+  if { [llength $port] != 1 } {
+    lappend failures "port $name of the flow's session is missing"
+    continue
+  }
+  foreach delay {max min} {
+    set slack [get_property $port slack_$delay]
+    set found [expr { ![string is double -strict $slack] || abs($slack) > 1e20 ? "none" : [format %.4f $slack] }]
+    if { $found eq "none" || $expected($delay) eq "none" } {
+      if { $found ne $expected($delay) } {
+        lappend failures "$name $delay slack $found, the flow's session $expected($delay)"
+      }
+      continue
+    }
+    set difference [expr { abs($found - $expected($delay)) }]
+    set worst [expr { max($worst, $difference) }]
+    if { $difference > $tolerance } {
+      lappend failures "$name $delay slack $found, the flow's session $expected($delay)"
+    }
+    incr compared
+  }
+}
+puts [format "port slacks: %d compared, largest difference %.4f ps" $compared $worst]
+
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
 # at 1, so in shift mode every register behind a gate would look unclocked.
 # The gates' test enables are set to 0 here, after the read, which leaves each
@@ -93,7 +131,8 @@ if { [llength $failures] } {
   }
   puts $verdict "HANDOFF SDC CHECK FAILED: $sdc, [llength $failures] faults"
 } else {
-  puts $verdict "HANDOFF SDC CHECK PASSED: $sdc"
+  puts $verdict [format "HANDOFF SDC CHECK PASSED: %s, %d port slacks within %.2f ps of the flow's session,\
+    largest difference %.4f ps" $sdc $compared $tolerance $worst]
 }
 close $verdict
 puts [read [open $verdict_file]]

@@ -158,7 +158,7 @@ fails = "bench"
 
 [[fault]]
 name = "handoff_sdc_renamed_port"
-build = "sed -i 's/get_ports {in_credit}/get_ports {in_credits}/' build/handoff/cqe_func.sdc"
+build = "sed -i 's/get_ports {in_credit}/get_ports {in_credits}/' build/handoff/cqe/cqe_func_slow.sdc"
 command = "make handoff-sdc-check"
 says = "HANDOFF SDC CHECK FAILED"
-needs = ["build/handoff/cqe_func.sdc", "build/handoff/cqe_shift.sdc", "build/handoff/cqe.v", "build/handoff/cqe_slow.spef"]
+needs = ["build/handoff/cqe/cqe_func_slow.sdc", "build/handoff/cqe/cqe_func_typ.sdc", "build/handoff/cqe/cqe_func_fast.sdc", "build/handoff/cqe/cqe_shift_slow.sdc", "build/handoff/cqe/cqe_shift_typ.sdc", "build/handoff/cqe/cqe_shift_fast.sdc", "build/handoff/cqe/cqe.v", "build/handoff/cqe/cqe_slow.spef", "build/handoff/cqe/cqe_typ.spef", "build/handoff/cqe/cqe_fast.spef"]

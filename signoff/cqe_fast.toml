@@ -162,7 +162,7 @@ says = "without a source clock edge"
 
 [[fault]]
 name = "handoff_sdc_renamed_port"
-build = "sed -i 's/get_ports {in_credit}/get_ports {in_credits}/' build/handoff/cqe_fast/cqe_func.sdc"
+build = "sed -i 's/get_ports {in_credit}/get_ports {in_credits}/' build/handoff/cqe_fast/cqe_func_slow.sdc"
 command = "make CQE_GRADE=fast handoff-sdc-check"
 says = "HANDOFF SDC CHECK FAILED"
-needs = ["build/handoff/cqe_fast/cqe_func.sdc", "build/handoff/cqe_shift.sdc", "build/handoff/cqe.v", "build/handoff/cqe_slow.spef"]
+needs = ["build/handoff/cqe_fast/cqe_func_slow.sdc", "build/handoff/cqe_fast/cqe_func_typ.sdc", "build/handoff/cqe_fast/cqe_func_fast.sdc", "build/handoff/cqe_fast/cqe_shift_slow.sdc", "build/handoff/cqe_fast/cqe_shift_typ.sdc", "build/handoff/cqe_fast/cqe_shift_fast.sdc", "build/handoff/cqe_fast/cqe.v", "build/handoff/cqe_fast/cqe_slow.spef", "build/handoff/cqe_fast/cqe_typ.spef", "build/handoff/cqe_fast/cqe_fast.spef"]
