@@ -1,12 +1,21 @@
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff/$(CQE_LEVEL)
 HANDOFF_WORK = $(FLOW_WORK)/$(FLOW_VARIANT)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_MODES := func shift
 HANDOFF_CLOCKS := core_clk fab_clk
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_CHECK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) \
-	$(foreach macro,$(HANDOFF_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+HANDOFF_SESSIONS := $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(m)_$(c)))
 HANDOFF_MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+
+# The kit's libraries of one corner, as the flow reads them. The kit also
+# ships a later SIMPLE RVT FF file with the same cells, which is left out.
+HANDOFF_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_PROCESS_slow := SS
+HANDOFF_PROCESS_typ := TT
+HANDOFF_PROCESS_fast := FF
+handoff_libraries = $(filter-out %_250407.lib.gz,$(wildcard \
+	$(HANDOFF_KIT)/asap7sc7p5t_*_[RL]VT_$(HANDOFF_PROCESS_$(1))_nldm_2*.lib*)) \
+	$(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_KIT)/$(macro).lib)
 
 # One session of the flow's environment, with the tool given as OPENROAD_EXE.
 # The flow's run step pipes its log through tee, so each session is judged by
@@ -25,34 +34,59 @@ handoff-set: synth
 	$(MAKE) --no-print-directory handoff-sdc-check
 	$(MAKE) --no-print-directory handoff-manifest
 
-# Standalone SDC of each mode. The committed SDC is read in OpenROAD, as the
-# sign-off timing reads it, at the slow and the fast corner, and each port
-# budget's reference register becomes its arrival as a number.
+# Standalone SDC of each mode and corner. The committed SDC is read in
+# OpenROAD at one corner a session, as the sign-off timing reads it, and each
+# port budget's reference register becomes its arrival at that corner as a
+# number. The session also keeps the slack at every port, which the check
+# compares.
 .PHONY: handoff-sdc
 handoff-sdc:
 	test -s $(FLOW_RESULTS)/6_final.def && test -s $(FLOW_RESULTS)/6_final.spef
 	mkdir -p $(HANDOFF_WORK)
-	$(foreach m,$(HANDOFF_MODES),$(foreach c,slow fast,rm -f $(HANDOFF_WORK)/$(m)_$(c).arrivals && \
+	$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
+		rm -f $(addprefix $(HANDOFF_WORK)/,$(m)_$(c).arrivals $(m)_$(c).slacks cqe_$(m)_$(c).sdc) && \
 		$(HANDOFF_RUN) OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) \
 		RUN_LOG_NAME_STEM=9_handoff_sdc_$(m)_$(c) CQE_MODE=$(m) CQE_VIEW_CORNER=$(c) \
 		CQE_SDC=$(abspath constraints/$(m).sdc) CQE_SPEF=$(FLOW_RESULTS)/6_final.spef \
 		CQE_HANDOFF_WORK=$(HANDOFF_WORK) > /dev/null && \
-		test -s $(HANDOFF_WORK)/$(m)_$(c).arrivals &&) \
-		tclsh scripts/standalone_sdc.tcl $(m) $(HANDOFF_WORK)/$(m)_slow.sdc $(HANDOFF_WORK)/$(m)_slow.arrivals \
-		$(HANDOFF_WORK)/$(m)_fast.arrivals $(HANDOFF_WORK)/cqe_$(m).sdc &&) true
+		test -s $(HANDOFF_WORK)/$(m)_$(c).arrivals && test -s $(HANDOFF_WORK)/$(m)_$(c).slacks && \
+		CQE_LEVEL=$(CQE_LEVEL) tclsh scripts/standalone_sdc.tcl $(m) $(c) $(HANDOFF_WORK)/$(m)_$(c).sdc \
+		$(HANDOFF_WORK)/$(m)_$(c).arrivals $(HANDOFF_WORK)/cqe_$(m)_$(c).sdc &&)) true
 
-# The standalone SDC in a fresh timing session with the kit's libraries, the
-# final netlist and its parasitics from the hand-off folder alone.
+# Each standalone SDC in a fresh timing session with the kit's libraries of
+# its corner, the final netlist and that corner's parasitics from the hand-off
+# folder alone. Every session runs, and the target fails at the end if any
+# of them failed.
+handoff_check = rm -f $(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt; \
+	CQE_SDC=$(HANDOFF_DIR)/cqe_$(1)_$(2).sdc CQE_NETLIST=$(HANDOFF_DIR)/cqe.v \
+	CQE_SPEF=$(HANDOFF_DIR)/cqe_$(2).spef CQE_LIBS="$(call handoff_libraries,$(2))" \
+	CQE_CLOCKS="$(HANDOFF_CLOCKS)" CQE_REFERENCE=$(HANDOFF_WORK)/$(1)_$(2).slacks \
+	CQE_VERDICT=$(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt \
+	sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/check_sdc.tcl \
+	> $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log 2>&1 \
+	|| grep -qs '^HANDOFF SDC CHECK FAILED' $(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt \
+	|| echo "FAIL $(1) at $(2): the session stopped without a verdict, see $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log" \
+	>> $(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt;
+
 .PHONY: handoff-sdc-check
 handoff-sdc-check:
+	@test -d $(HANDOFF_DIR) || { echo "HANDOFF SDC CHECK FAILED: no hand-off set in $(HANDOFF_DIR)"; exit 1; }
 	mkdir -p $(HANDOFF_WORK)
-	@$(foreach m,$(HANDOFF_MODES),CQE_SDC=$(HANDOFF_DIR)/cqe_$(m).sdc CQE_NETLIST=$(HANDOFF_DIR)/cqe.v \
-		CQE_SPEF=$(HANDOFF_DIR)/cqe_slow.spef CQE_LIBS="$(HANDOFF_CHECK_LIBS)" CQE_CLOCKS="$(HANDOFF_CLOCKS)" \
-		CQE_VERDICT=$(HANDOFF_DIR)/sdc_check_$(m).txt \
-		sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/check_sdc.tcl \
-		> $(HANDOFF_WORK)/sdc_check_$(m).log 2>&1 || { cat $(HANDOFF_DIR)/sdc_check_$(m).txt 2>/dev/null \
-		|| tail -5 $(HANDOFF_WORK)/sdc_check_$(m).log; echo "HANDOFF SDC CHECK FAILED: $(m), see $(HANDOFF_WORK)/sdc_check_$(m).log"; \
-		exit 1; }; cat $(HANDOFF_DIR)/sdc_check_$(m).txt;)
+	@$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(call handoff_check,$(m),$(c)))) true
+	@failed=""; \
+	for session in $(HANDOFF_SESSIONS); do \
+	  file=$(HANDOFF_WORK)/sdc_check_$$session.txt; \
+	  if ! grep -qs '^HANDOFF SDC CHECK PASSED' $$file || grep -qs '^FAIL' $$file; then \
+	    failed="$$failed $$session"; \
+	    [ -s $$file ] || echo "FAIL $$session: the session left no verdict" > $$file; \
+	  fi; \
+	  cat $$file; \
+	done > $(HANDOFF_DIR)/sdc_check.txt; \
+	if [ -z "$$failed" ]; then echo "HANDOFF SDC CHECK PASSED: $(CQE_LEVEL), sessions $(HANDOFF_SESSIONS)"; \
+	else echo "HANDOFF SDC CHECK FAILED: $(CQE_LEVEL), sessions$$failed"; \
+	fi >> $(HANDOFF_DIR)/sdc_check.txt; \
+	cat $(HANDOFF_DIR)/sdc_check.txt; \
+	[ -z "$$failed" ]
 
 # Clock report: insertion delay, skew and clock-pin slew of each clock at SS,
 # TT and FF, one session a corner. It fails on a clock pin over a clock-path
@@ -98,19 +132,20 @@ handoff-collect:
 	cp $(FLOW_RESULTS)/6_final.odb $(HANDOFF_DIR)/cqe.odb
 	cp $(addprefix $(FLOW_VIEWS)/,cqe.def cqe.gds cqe.lef cqe.v pin_order.csv) $(HANDOFF_DIR)/
 	cp $(foreach c,$(HANDOFF_CORNERS),$(FLOW_VIEWS)/cqe_$(c).lib $(FLOW_VIEWS)/cqe_$(c).spef) $(HANDOFF_DIR)/
-	cp $(foreach m,$(HANDOFF_MODES),$(HANDOFF_WORK)/cqe_$(m).sdc) $(HANDOFF_DIR)/
+	cp $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/cqe_$(session).sdc) $(HANDOFF_DIR)/
 	cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF_DIR)/clock_report.txt
 	python3 scripts/vt_mix.py $(HANDOFF_SYNTH_NETLIST) --top cqe --out $(HANDOFF_DIR)/vt_mix_synth.txt > /dev/null
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.v --top cqe --out $(HANDOFF_DIR)/vt_mix_final.txt > /dev/null
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def --out $(HANDOFF_DIR)/vt_mix_layout.txt > /dev/null
 	tail -n 1 $(HANDOFF_DIR)/vt_mix_*.txt
 
-# manifest: every file with its size and checksum, and the commit of the build.
-# build/ may link outside the checkout, so git is asked from the project's root.
+# manifest: the level, every file with its size and checksum, and the commit
+# of the build. build/ may link outside the checkout, so git is asked from the
+# project's root.
 .PHONY: handoff-manifest
 handoff-manifest:
 	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) && cd $(HANDOFF_DIR) && { \
-	  echo "cqe hand-off set, built from commit $$commit"; \
+	  echo "$(CQE_LEVEL) hand-off set (CQE_GRADE=$(CQE_GRADE), layout $(FLOW_VARIANT)), built from commit $$commit"; \
 	  if [ -n "$$changes" ]; then echo 'the work tree had uncommitted changes:'; \
 	    echo "$$changes" | sed 's/^/  /'; else echo 'the work tree was clean'; fi; \
 	  echo; printf '%-22s %12s  %s\n' file bytes sha256; \
@@ -118,3 +153,15 @@ handoff-manifest:
 	    printf '%-22s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done; \
 	} > MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
+
+# Both levels' sets, one after the other. Each runs to its end, and the
+# target fails if either failed.
+HANDOFF_GRADES := base fast
+
+.PHONY: handoff-all
+handoff-all:
+	status=0; \
+	for grade in $(HANDOFF_GRADES); do \
+	  $(MAKE) --no-print-directory handoff CQE_GRADE=$$grade || { echo "handoff-all: CQE_GRADE=$$grade failed"; status=1; }; \
+	done; \
+	exit $$status
