@@ -38,41 +38,49 @@ handoff-set: synth
 # OpenROAD at one corner a session, as the sign-off timing reads it, and each
 # port budget's reference register becomes its arrival at that corner as a
 # number. The session also keeps the slack at every port, which the check
-# compares.
+# compares. The six sessions run three at a time.
+HANDOFF_JOBS := 3
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
 .PHONY: handoff-sdc
 handoff-sdc:
 	test -s $(FLOW_RESULTS)/6_final.def && test -s $(FLOW_RESULTS)/6_final.spef
 	mkdir -p $(HANDOFF_WORK)
-	$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
-		rm -f $(addprefix $(HANDOFF_WORK)/,$(m)_$(c).arrivals $(m)_$(c).slacks cqe_$(m)_$(c).sdc) && \
-		$(HANDOFF_RUN) OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) \
-		RUN_LOG_NAME_STEM=9_handoff_sdc_$(m)_$(c) CQE_MODE=$(m) CQE_VIEW_CORNER=$(c) \
-		CQE_SDC=$(abspath constraints/$(m).sdc) CQE_SPEF=$(FLOW_RESULTS)/6_final.spef \
-		CQE_HANDOFF_WORK=$(HANDOFF_WORK) > /dev/null && \
-		test -s $(HANDOFF_WORK)/$(m)_$(c).arrivals && test -s $(HANDOFF_WORK)/$(m)_$(c).slacks && \
-		CQE_LEVEL=$(CQE_LEVEL) tclsh scripts/standalone_sdc.tcl $(m) $(c) $(HANDOFF_WORK)/$(m)_$(c).sdc \
-		$(HANDOFF_WORK)/$(m)_$(c).arrivals $(HANDOFF_WORK)/cqe_$(m)_$(c).sdc &&)) true
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix handoff-sdc-session-,$(HANDOFF_SESSIONS))
+
+handoff-sdc-session-%:
+	rm -f $(addprefix $(HANDOFF_WORK)/,$*.arrivals $*.slacks cqe_$*.sdc)
+	$(HANDOFF_RUN) OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) \
+		RUN_LOG_NAME_STEM=9_handoff_sdc_$* CQE_MODE=$(call handoff_mode,$*) CQE_VIEW_CORNER=$(call handoff_corner,$*) \
+		CQE_SDC=$(abspath constraints/$(call handoff_mode,$*).sdc) CQE_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CQE_HANDOFF_WORK=$(HANDOFF_WORK) > /dev/null
+	test -s $(HANDOFF_WORK)/$*.arrivals && test -s $(HANDOFF_WORK)/$*.slacks
+	CQE_LEVEL=$(CQE_LEVEL) tclsh scripts/standalone_sdc.tcl $(call handoff_mode,$*) $(call handoff_corner,$*) \
+		$(HANDOFF_WORK)/$*.sdc $(HANDOFF_WORK)/$*.arrivals $(HANDOFF_WORK)/cqe_$*.sdc
 
 # Each standalone SDC in a fresh timing session with the kit's libraries of
 # its corner, the final netlist and that corner's parasitics from the hand-off
-# folder alone. Every session runs, and the target fails at the end if any
-# of them failed.
-handoff_check = rm -f $(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt; \
-	CQE_SDC=$(HANDOFF_DIR)/cqe_$(1)_$(2).sdc CQE_NETLIST=$(HANDOFF_DIR)/cqe.v \
-	CQE_SPEF=$(HANDOFF_DIR)/cqe_$(2).spef CQE_LIBS="$(call handoff_libraries,$(2))" \
-	CQE_CLOCKS="$(HANDOFF_CLOCKS)" CQE_REFERENCE=$(HANDOFF_WORK)/$(1)_$(2).slacks \
-	CQE_VERDICT=$(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt \
+# folder alone, three sessions at a time. Every session runs, and the target
+# fails at the end if any of them failed.
+handoff-check-session-%:
+	@rm -f $(HANDOFF_WORK)/sdc_check_$*.txt; \
+	CQE_SDC=$(HANDOFF_DIR)/cqe_$*.sdc CQE_NETLIST=$(HANDOFF_DIR)/cqe.v \
+	CQE_SPEF=$(HANDOFF_DIR)/cqe_$(call handoff_corner,$*).spef \
+	CQE_LIBS="$(call handoff_libraries,$(call handoff_corner,$*))" \
+	CQE_CLOCKS="$(HANDOFF_CLOCKS)" CQE_REFERENCE=$(HANDOFF_WORK)/$*.slacks \
+	CQE_VERDICT=$(HANDOFF_WORK)/sdc_check_$*.txt \
 	sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/check_sdc.tcl \
-	> $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log 2>&1 \
-	|| grep -qs '^HANDOFF SDC CHECK FAILED' $(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt \
-	|| echo "FAIL $(1) at $(2): the session stopped without a verdict, see $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log" \
-	>> $(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt;
+	> $(HANDOFF_WORK)/sdc_check_$*.log 2>&1 \
+	|| grep -qs '^HANDOFF SDC CHECK FAILED' $(HANDOFF_WORK)/sdc_check_$*.txt \
+	|| echo "FAIL $*: the session stopped without a verdict, see $(HANDOFF_WORK)/sdc_check_$*.log" \
+	>> $(HANDOFF_WORK)/sdc_check_$*.txt
 
 .PHONY: handoff-sdc-check
 handoff-sdc-check:
 	@test -d $(HANDOFF_DIR) || { echo "HANDOFF SDC CHECK FAILED: no hand-off set in $(HANDOFF_DIR)"; exit 1; }
 	mkdir -p $(HANDOFF_WORK)
-	@$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(call handoff_check,$(m),$(c)))) true
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix handoff-check-session-,$(HANDOFF_SESSIONS))
 	@failed=""; \
 	for session in $(HANDOFF_SESSIONS); do \
 	  file=$(HANDOFF_WORK)/sdc_check_$$session.txt; \
