@@ -33,18 +33,29 @@ views: flow-views
 handoff: handoff-set
 
 # Sign-off from a clean checkout, for the level cqe (grade base) and then the
-# level cqe_fast (grade fast): the hand-off set, the own checks of the layout
-# and the netlists, then the whole sign-off run. Every step runs, and any
-# failure fails the target at the end.
-SIGNOFF_GRADES := base fast
-SIGNOFF_STEPS := handoff flow-check flow-route-check scan-shift xcheck gate-edge flow-signoff-run
+# level cqe_fast (grade fast): the hand-off set and the own checks of the
+# layout and the netlists, then the whole sign-off run. The whole sign-off
+# runs one level at a time, and cqe_fast's set and checks are built while
+# cqe's sign-off runs. Every step runs, and any failure fails the target at
+# the end.
+SIGNOFF_CHECKS := handoff flow-check flow-route-check scan-shift xcheck gate-edge
 
 signoff:
 	status=0; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step CQE_GRADE=$$grade || { echo "signoff: $$step of grade $$grade failed"; status=1; }; \
-	  done; \
+	$(MAKE) --no-print-directory signoff-checks CQE_GRADE=base || status=1; \
+	mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory flow-signoff-run CQE_GRADE=base > build/signoff/cqe.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-checks CQE_GRADE=fast || status=1; \
+	wait $$base || { echo "signoff: the sign-off run of cqe failed"; status=1; }; \
+	cat build/signoff/cqe.log; \
+	$(MAKE) --no-print-directory flow-signoff-run CQE_GRADE=fast || { echo "signoff: the sign-off run of cqe_fast failed"; status=1; }; \
+	exit $$status
+
+.PHONY: signoff-checks
+signoff-checks:
+	status=0; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step of $(CQE_LEVEL) failed"; status=1; }; \
 	done; \
 	exit $$status
 

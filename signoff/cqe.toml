@@ -159,6 +159,6 @@ fails = "bench"
 [[fault]]
 name = "handoff_sdc_renamed_port"
 build = "sed -i 's/get_ports {in_credit}/get_ports {in_credits}/' build/handoff/cqe/cqe_func_slow.sdc"
-command = "make handoff-sdc-check"
+command = "make handoff-sdc-check HANDOFF_MODES=func HANDOFF_CORNERS=slow"
 says = "HANDOFF SDC CHECK FAILED"
-needs = ["build/handoff/cqe/cqe_func_slow.sdc", "build/handoff/cqe/cqe_func_typ.sdc", "build/handoff/cqe/cqe_func_fast.sdc", "build/handoff/cqe/cqe_shift_slow.sdc", "build/handoff/cqe/cqe_shift_typ.sdc", "build/handoff/cqe/cqe_shift_fast.sdc", "build/handoff/cqe/cqe.v", "build/handoff/cqe/cqe_slow.spef", "build/handoff/cqe/cqe_typ.spef", "build/handoff/cqe/cqe_fast.spef"]
+needs = ["build/handoff/cqe/cqe_func_slow.sdc", "build/handoff/cqe/cqe.v", "build/handoff/cqe/cqe_slow.spef", "build/flow/base/handoff/func_slow.slacks"]

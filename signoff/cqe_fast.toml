@@ -163,6 +163,6 @@ says = "without a source clock edge"
 [[fault]]
 name = "handoff_sdc_renamed_port"
 build = "sed -i 's/get_ports {in_credit}/get_ports {in_credits}/' build/handoff/cqe_fast/cqe_func_slow.sdc"
-command = "make CQE_GRADE=fast handoff-sdc-check"
+command = "make CQE_GRADE=fast handoff-sdc-check HANDOFF_MODES=func HANDOFF_CORNERS=slow"
 says = "HANDOFF SDC CHECK FAILED"
-needs = ["build/handoff/cqe_fast/cqe_func_slow.sdc", "build/handoff/cqe_fast/cqe_func_typ.sdc", "build/handoff/cqe_fast/cqe_func_fast.sdc", "build/handoff/cqe_fast/cqe_shift_slow.sdc", "build/handoff/cqe_fast/cqe_shift_typ.sdc", "build/handoff/cqe_fast/cqe_shift_fast.sdc", "build/handoff/cqe_fast/cqe.v", "build/handoff/cqe_fast/cqe_slow.spef", "build/handoff/cqe_fast/cqe_typ.spef", "build/handoff/cqe_fast/cqe_fast.spef"]
+needs = ["build/handoff/cqe_fast/cqe_func_slow.sdc", "build/handoff/cqe_fast/cqe.v", "build/handoff/cqe_fast/cqe_slow.spef", "build/flow/fast/handoff/func_slow.slacks"]
