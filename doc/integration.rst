@@ -4,12 +4,14 @@ Flathead-CQE integration notes
 
 Flathead-CQE is handed to the chip top as one hard block, ``cqe``, closed flat in ASAP7 with RVT and LVT cells only. The accelerator places sixteen copies beside its transform and commitment engines. Each copy faces the fabric stop below it, and every signal pin is on the south edge. This note gives what the chip top needs to place, connect, time and test the block. Packet formats and port behaviour are in the Flathead-CQE interface, and the design itself is in the Flathead-CQE specification.
 
-Figures in this note come from the release run of release 1.0 (commit a0ac153) and from the hand-off set of the same build, made by ``make signoff`` from a clean checkout.
+The block comes in two levels from the same RTL and scripts. ``cqe`` runs ``core_clk`` at 0.952 ns (1.05 GHz), and the speed grade ``cqe_fast`` at 0.833 ns (1.2 GHz). Both are the module ``cqe`` with the same outline, pins, pin order and LEF abstract, so either takes the same place at the chip top. They differ in their timing views, their standalone constraints, their clock insertion delays and their power. ``fab_clk``, the link budgets, the modes, scan, supplies and the interface are the same.
+
+Figures in this note come from the recorded runs of release 1.1 and from the hand-off sets of the same build, made by ``make signoff`` from a clean checkout.
 
 Hand-off set
 ============
 
-``make handoff`` builds the set from a clean checkout, through synthesis, the layout and ``make views``, into ``build/handoff``. ``MANIFEST.txt`` there gives the size and SHA-256 of every file, the commit that it was built from and whether the work tree was clean. The pin order, the LEF abstract and the Liberty views are also committed in ``views/``, and every sign-off run checks that a fresh build equals them.
+``make handoff`` builds the set of ``cqe`` from a clean checkout, through synthesis, the layout and ``make views``, into ``build/handoff/cqe``, and ``make handoff CQE_GRADE=fast`` that of ``cqe_fast`` into ``build/handoff/cqe_fast``. ``make handoff-all`` builds both. ``MANIFEST.txt`` in each set gives the level, the size and SHA-256 of every file, the commit that it was built from and whether the work tree was clean. The pin order, the LEF abstract and the Liberty views are also committed in ``views/cqe`` and ``views/cqe_fast``, and every sign-off run checks that a fresh build equals them.
 
 .. list-table::
    :header-rows: 1
@@ -29,16 +31,16 @@ Hand-off set
      - the final netlist, with the scan chains, the lockup latch and the clock tree
    * - ``cqe_slow.spef``, ``cqe_typ.spef``, ``cqe_fast.spef``
      - parasitics of the routed block. The kit has one set of extraction rules, so the three files are equal.
-   * - ``cqe_func.sdc``, ``cqe_shift.sdc``
-     - standalone constraints of each mode, described below
+   * - ``cqe_func_slow.sdc``, ``cqe_func_typ.sdc``, ``cqe_func_fast.sdc``, and the same for ``shift``
+     - standalone constraints of each mode and corner, described below
    * - ``pin_order.csv``
      - every signal pin with its order, layer, position and edge
    * - ``vt_mix_synth.txt``, ``vt_mix_final.txt``, ``vt_mix_layout.txt``
      - instance counts by threshold flavour of the synthesized netlist, the final netlist and the routed DEF, fill, tap, clock-tree and hold cells included
    * - ``clock_report.txt``
      - insertion delay, skew and clock-pin slew of each clock at SS, TT and FF
-   * - ``sdc_check_func.txt``, ``sdc_check_shift.txt``
-     - the verdict of the standalone constraints' check
+   * - ``sdc_check.txt``
+     - the verdict of the standalone constraints' check at each mode and corner
 
 Placement and pins
 ==================
@@ -76,29 +78,46 @@ The static drop limit of 3% for each rail is shared between the chip top and the
 Clocks
 ======
 
-``core_clk`` (0.952 ns) and ``fab_clk`` (0.909 ns) are asynchronous to each other, and every functional crossing between them is inside the block. Both trees are rooted at their south pins. The ``fab_clk`` tree covers only the fabric port near the south edge, and the SRAM clock pins hang on the ``core_clk`` register tree.
+``core_clk`` and ``fab_clk`` are asynchronous to each other, and every functional crossing between them is inside the block. ``core_clk`` runs at 0.952 ns in ``cqe`` and at 0.833 ns in ``cqe_fast``, and ``fab_clk`` at 0.909 ns in both. Both trees are rooted at their south pins and built from LVT buffers. The ``fab_clk`` tree covers only the fabric port near the south edge, and the SRAM clock pins hang on the ``core_clk`` register tree, each brought to within about 10 ps of the registers' mean arrival.
 
-The table gives each clock's nominal insertion delay from an ideal edge at its port to every register and SRAM clock pin, in functional mode, without derate, from ``clock_report.txt`` of the release build (ps). The SRAM clock pins are the latest sinks of ``core_clk``. No clock-path slew limit is set in the constraints, and the largest slew anywhere on the clock network is 72.2 ps at SS (on a ``core_clk`` leaf buffer's input).
+The tables give each clock's nominal insertion delay from an ideal edge at its port to every register and SRAM clock pin, in functional mode, without derate, from ``clock_report.txt`` of the recorded build (ps). No clock-path slew limit is set in the constraints. The largest slew on the clock network is 64.0 ps in ``cqe`` and 72.2 ps in ``cqe_fast``, both at SS.
+
+``cqe``:
 
 ======  ==========  ======  =====  =====  =====  =====  ==================
 Corner  Clock       Sinks   Min    Mean   Max    Skew   Max clock-pin slew
 ======  ==========  ======  =====  =====  =====  =====  ==================
-SS      core_clk    17,072  334.1  345.4  380.1  46.0   55.1
-SS      fab_clk     4,515   235.1  252.9  260.1  25.0   35.9
-TT      core_clk    17,072  236.7  244.9  270.0  33.3   45.3
-TT      fab_clk     4,515   165.1  177.7  183.3  18.3   26.9
-FF      core_clk    17,072  178.6  188.3  208.1  29.5   40.8
-FF      fab_clk     4,515   125.4  135.9  141.0  15.6   23.1
+SS      core_clk    17,072  235.0  258.7  275.2  40.2   49.4
+SS      fab_clk     4,515   184.7  196.1  203.6  18.9   44.5
+TT      core_clk    17,072  177.6  191.7  203.2  25.6   43.0
+TT      fab_clk     4,515   136.4  143.2  148.7  12.3   33.9
+FF      core_clk    17,072  145.2  154.4  165.1  19.9   39.8
+FF      fab_clk     4,515   109.0  114.0  118.6  9.6    28.9
 ======  ==========  ======  =====  =====  =====  =====  ==================
 
-The link ports are registered on ``fab_clk`` at the pins. Their budgets are 400 ps of input delay and 450 ps of output delay against the fabric clock, with a BUFx2 driver and a 4 fF load, and they count from the arrival of ``fab_clk`` at the block's link registers. The chip top must therefore balance the fabric stop's clock with the block's ``fab_clk`` pin plus the mean insertion delay above (252.9 ps at SS, 135.9 ps at FF), and the stop's registers must meet their half of each budget against that point.
+``cqe_fast``:
+
+======  ==========  ======  =====  =====  =====  =====  ==================
+Corner  Clock       Sinks   Min    Mean   Max    Skew   Max clock-pin slew
+======  ==========  ======  =====  =====  =====  =====  ==================
+SS      core_clk    17,072  226.6  248.5  273.7  47.2   49.6
+SS      fab_clk     4,515   189.2  205.9  213.1  23.8   47.1
+TT      core_clk    17,072  170.5  183.3  204.8  34.3   42.8
+TT      fab_clk     4,515   139.0  150.3  156.5  17.5   35.8
+FF      core_clk    17,072  136.7  147.0  166.3  29.6   39.5
+FF      fab_clk     4,515   109.6  119.3  125.1  15.5   30.6
+======  ==========  ======  =====  =====  =====  =====  ==================
+
+The link ports are registered on ``fab_clk`` at the pins. Their budgets are 400 ps of input delay and 450 ps of output delay against the fabric clock, with a BUFx2 driver and a 4 fF load, and they count from the arrival of ``fab_clk`` at the block's link registers. The chip top must therefore balance the fabric stop's clock with the block's ``fab_clk`` pin plus the mean insertion delay above: 196.1 ps at SS and 114.0 ps at FF for ``cqe``, 205.9 ps and 119.3 ps for ``cqe_fast``. The stop's registers must meet their half of each budget against that point. The two levels' reference points differ by about 10 ps at SS, so the chip top balances to the level that it places, from that level's hand-off set.
 
 Constraints
 ===========
 
-``cqe_func.sdc`` and ``cqe_shift.sdc`` are plain SDC and need none of the project's Tcl. They are written from the committed constraints on the routed block, with each port budget resolved to a number. A budget counts from the clock's arrival at the register of its own domain that lies nearest the mean arrival of all its registers, SRAMs and clock gates left out. A ``-max`` delay adds that register's late arrival at SS, and a ``-min`` delay its early arrival at FF, both with the 5% derate that the file sets, so setup at SS and hold at FF give exactly the slack of the block's sign-off. At TT, and for setup at FF or hold at SS, the numbers keep the SS or FF arrival, which makes output setup at FF and output hold at SS optimistic by the difference in latency between the corners (about 125 to 165 ps). The header of each file gives the arrivals and the reference registers. A new layout changes these numbers, so the SDC must come from the same build as the netlist and SPEF.
+Each mode has three standalone SDC files, one for each corner of the Liberty views: ``cqe_func_slow.sdc``, ``cqe_func_typ.sdc`` and ``cqe_func_fast.sdc``, and the same three for ``shift``. The files of ``cqe_fast`` carry its 833 ps ``core_clk`` and its 833 ps crossing bound as numbers. The files are plain SDC and need none of the project's Tcl. Each is written from the committed constraints on the routed block, in a timing session of its own corner. A port budget counts from the clock's arrival at the register of its own domain that lies nearest the mean arrival at that corner, SRAMs and clock gates left out. A ``-max`` delay adds that register's late arrival and a ``-min`` delay its early arrival, both with the 5% derate that the file sets, so setup and hold at that corner give exactly the block's own port slacks. The header of each file gives the arrivals and the reference registers.
 
-``make handoff-sdc-check`` reads each file in a fresh timing session with only the kit's SS libraries, the final netlist and its SPEF, and fails on any message of the read, a missing clock, a ``check_setup`` finding or a port without a timed path. OpenSTA passes no clock through a clock gate whose test enable is held at 1, so in shift mode every register behind a gate is untimed unless the session sets the gates' ``SE`` pins to 0 after reading the SDC, as the check does. A chip-top session in OpenSTA needs the same step.
+A chip-top session at SS reads the ``_slow`` files with the kit's SS libraries and ``cqe_slow.spef`` or ``cqe_slow.lib``, and TT and FF take the ``_typ`` and ``_fast`` files in the same way. A file must not be used at another corner, because the arrivals differ by about 120 ps between SS and FF, and output setup at FF or output hold at SS would then pass failing paths. A session that times several corners against one SDC cannot use these files and needs one session per corner. The numbers belong to one layout, so the SDC must come from the same build as the netlist and SPEF.
+
+``make handoff-sdc-check`` reads each file in a fresh timing session with only its corner's kit libraries, the final netlist and that corner's SPEF. It fails on any message of the read, a missing clock, a ``check_setup`` finding, a port without a timed path, or a port slack more than 0.01 ps from the block's own session at that corner. The result for each mode and corner is in ``sdc_check.txt``. OpenSTA passes no clock through a clock gate whose test enable is held at 1, so in shift mode every register behind a gate is untimed unless the session sets the gates' ``SE`` pins to 0 after reading the SDC, as the check does. A chip-top session in OpenSTA needs the same step.
 
 The Liberty views were written from constraints without the ports' driving cell, so the chip top adds its own drivers. They cover the functional mode at SS, TT and FF. Scan shift is timed at the block level only, with 3 ns port budgets at 100 MHz.
 
@@ -118,6 +137,7 @@ Known limits
 ============
 
 - The SRAM macros have typical timing views only and no layout. Every timing figure on a path that touches an SRAM, and the SRAM power in the drop analysis, is an estimate. The GDS holds the macros as abstracts, and DRC and LVS take them as their LEF pins.
-- The sign-off DRC runs on a sample of the die's windows (88 of 437 in the release run), not on the whole die.
-- Throughput is 0.84 nonzeros per lane per cycle on rows of 12, above the target of 0.8, but rows of 3 reach only about 0.32, because the combine unit takes one row every two cycles at four lanes.
+- The sign-off DRC runs on a sample of the die's windows (88 of 437 in the recorded runs), not on the whole die.
+- Throughput is 0.84 nonzeros per lane per cycle on rows of 12 in both levels (0.8426 in ``cqe``, 0.8387 in ``cqe_fast``), above the target of 0.8, but rows of 3 reach only about 0.32, because the combine unit takes one row every two cycles at four lanes.
+- In ``cqe_fast`` the inbound link binds the rate: it carries at most 0.859 nonzeros per lane per core cycle on nonzero beats alone, and witness beats share it. A pass meets 0.8 only with at least 6.74 nonzeros for each witness element sent on the link (2.9 in ``cqe``). The workload uses 97.6% of the link at 1.2 GHz.
 - The outbound link sustains 0.6 to 0.8 beats a cycle with its 4-entry FIFO. One result leaves per pass, so this does not limit throughput.

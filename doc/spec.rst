@@ -280,7 +280,7 @@ Clocks
      - 0.909 ns (1.1 GHz)
      - link registers, credit counters, the link sides of both FIFOs
 
-The two clocks are asynchronous. Only Gray-coded FIFO pointers, the reset synchronizer inputs and the reset handshake of the fabric port cross between them, each through ``cqe_sync``, with the FIFO words that the pointers qualify. The scan chain that passes from ``fab_clk`` to ``core_clk`` flops through its lockup latch is used in shift mode alone, where both clocks run in phase. The ``core_clk`` tree is rooted at its south pin and runs a trunk up the lane band. SRAM clock pins hang on the register tree, not on a separate macro tree. The ``fab_clk`` tree covers only the fabric port.
+The two clocks are asynchronous. Only Gray-coded FIFO pointers, the reset synchronizer inputs and the reset handshake of the fabric port cross between them, each through ``cqe_sync``, with the FIFO words that the pointers qualify. The scan chain that passes from ``fab_clk`` to ``core_clk`` flops through its lockup latch is used in shift mode alone, where both clocks run in phase. The ``core_clk`` tree is rooted at its south pin and runs a trunk up the lane band. SRAM clock pins hang on the register tree, not on a separate macro tree, each fed from a tree buffer that brings it within about 10 ps of the registers' mean arrival, because the macros need 50 ps of hold at every corner. The tree buffers are LVT, which cuts the insertion delay at SS from about 340 ps to about 260 ps and the derate on the unshared part of each path with it. The ``fab_clk`` tree covers only the fabric port.
 
 Resets
 ======
