@@ -15,3 +15,7 @@ cqe,007-scan-latch,5563eba,sign-off (timing only),40.2,,0,10.3,0,0,,,runs/007-sc
 cqe,008-recorded,93ba18c,sign-off (whole),46.3,,0,9.8,0,0,15266,66.9,runs/008-closure-signoff.rst
 cqe,009-release,a0ac153,sign-off (release),46.3,,0,9.8,0,0,15266,66.9,runs/009-release.rst
 cqe_fast,010-fast-baseline,6b10d9e,sign-off (timing only),17.5,216.5,0,-7.8,0,0,,,runs/010-fast-baseline.rst
+cqe_fast,011-clock-tree,a75ebe8,final (flow's report),16.2,170.9,0,3.7,0,0,,,runs/011-clock-tree.rst
+cqe,011-clock-tree,a75ebe8,final (flow's report),35.3,217.7,0,9.9,0,0,,,runs/011-clock-tree.rst
+cqe,012-recorded,4757a01,sign-off (whole),41.0,,0,9.2,0,0,15085,66.9,runs/012-recorded-signoff.rst
+cqe_fast,012-recorded,4757a01,sign-off (whole),23.5,,0,6.5,0,0,15215,67.2,runs/012-recorded-signoff.rst

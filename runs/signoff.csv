@@ -1,16 +1,31 @@
 name,figure,value
 cqe,bench_nz_per_lane_cycle,0.8426
 cqe,bench_nz_per_lane_cycle_short,0.3232
-cqe,cell_area_um2,15266.1
+cqe,cell_area_um2,15084.8
 cqe,core_area_um2,29794.5
 cqe,die_area_um2,41150.6
 cqe,excepted_endpoints,1612
 cqe,exceptions,17
-cqe,hold_slack_ns,0.009795
+cqe,hold_slack_ns,0.009197
 cqe,max_delays_ns,0.909
 cqe,period_ns,0.952
-cqe,power_mw,176.82
-cqe,setup_slack_ns,0.046313
+cqe,power_mw,175.621
+cqe,setup_slack_ns,0.040979
 cqe,synth_cells,74950
 cqe,timed_endpoints,89210
-cqe,wire_length_um,663244
+cqe,wire_length_um,662033
+cqe_fast,bench_nz_per_lane_cycle,0.8387
+cqe_fast,bench_nz_per_lane_cycle_short,0.3203
+cqe_fast,cell_area_um2,15214.7
+cqe_fast,core_area_um2,29794.5
+cqe_fast,die_area_um2,41150.6
+cqe_fast,excepted_endpoints,1612
+cqe_fast,exceptions,17
+cqe_fast,hold_slack_ns,0.006542
+cqe_fast,max_delays_ns,0.833
+cqe_fast,period_ns,0.833
+cqe_fast,power_mw,191.437
+cqe_fast,setup_slack_ns,0.023481
+cqe_fast,synth_cells,76805
+cqe_fast,timed_endpoints,89210
+cqe_fast,wire_length_um,661271
