@@ -73,7 +73,7 @@ Supplies
 
 The block has one supply pair, VDD and VSS. The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a pitch of 10.8 um, and the chip top connects to them from above. The mesh runs down through M8, M7, M6 and M5 to the M2 and M1 rails, and M5 straps land on each SRAM's M4 supply stripes.
 
-The static drop limit of 3% for each rail is shared between the chip top and the block, because their drops add. The sign-off run measures the block's own share with every M9 strap fed, the macros' power of the requirements (2.0 mW for each 256x32 macro, 3.0 mW for each 256x64 and 128x64 macro) and the workload's activity: 0.91% (6.4 mV) on VDD and on VSS in the release run, an estimate because the SRAM power is the stated figure. The chip top's grid and bumps may therefore drop about 2.0% of the supply at the block's M9 straps.
+The static drop limit of 3% for each rail is shared between the chip top and the block, because their drops add. The sign-off run measures the block's own share with every M9 strap fed, the macros' power of the requirements (2.0 mW for each 256x32 macro, 3.0 mW for each 256x64 and 128x64 macro) and the workload's activity: 0.91% (6.4 mV) for ``cqe`` and 0.98% (6.9 mV) for ``cqe_fast`` on VDD and on VSS in the recorded runs of release 1.1, estimates because the SRAM power is the stated figure. The chip top's grid and bumps may therefore drop about 2.0% of the supply at the block's M9 straps for either level.
 
 Clocks
 ======
