@@ -19,3 +19,5 @@ cqe_fast,011-clock-tree,a75ebe8,final (flow's report),16.2,170.9,0,3.7,0,0,,,run
 cqe,011-clock-tree,a75ebe8,final (flow's report),35.3,217.7,0,9.9,0,0,,,runs/011-clock-tree.rst
 cqe,012-recorded,4757a01,sign-off (whole),41.0,,0,9.2,0,0,15085,66.9,runs/012-recorded-signoff.rst
 cqe_fast,012-recorded,4757a01,sign-off (whole),23.5,,0,6.5,0,0,15215,67.2,runs/012-recorded-signoff.rst
+cqe,014-release,9a16f35,sign-off (release),41.0,,0,9.2,0,0,15085,66.9,runs/014-release-1.1.rst
+cqe_fast,014-release,9a16f35,sign-off (release),23.5,,0,6.5,0,0,15215,67.2,runs/014-release-1.1.rst

@@ -1,67 +1,73 @@
 # Flathead-CQE
 
-Flathead-CQE is the constraint and quotient evaluator of a folding-scheme proof accelerator. For each point of the scheme's extended domain it evaluates a customizable constraint system over the 31-bit Mersenne prime field: sparse matrix-witness products in four lanes, their Hadamard products per multiset, a challenge-weighted sum in the degree-4 extension, and a multiply by the inverse of the vanishing polynomial. It is one flat block, `cqe`, in ASAP7 with RVT and LVT cells only, with a 1.05 GHz core clock, a 1.1 GHz fabric clock for its two credit links, and 25 SRAM macros.
+Flathead-CQE is the constraint and quotient evaluator of a folding-scheme proof accelerator. For each point of the scheme's extended domain it evaluates a customizable constraint system over the 31-bit Mersenne prime field: sparse matrix-witness products in four lanes, their Hadamard products per multiset, a challenge-weighted sum in the degree-4 extension, and a multiply by the inverse of the vanishing polynomial. It is one flat block, `cqe`, in ASAP7 with RVT and LVT cells only, with a 1.1 GHz fabric clock for its two credit links and 25 SRAM macros. It comes in two levels built from the same RTL and scripts: `cqe`, with a 1.05 GHz core clock, and the speed grade `cqe_fast`, with a 1.2 GHz core clock in the same outline and pin order.
 
-![Routed layout of cqe](doc/layout.png)
+![Routed layout of cqe_fast](doc/layout.png)
 
-The routed layout of the recorded run, drawn by `make flow-picture-final` from the routed DEF: the sixteen witness banks in facing pairs along the north edge with their 8 um channels, the eight lane SRAMs in the middle band, the table SRAM at the east edge, and the signal wires on M4 (red, vertical) and M5 (green, horizontal). Both links leave on the south edge.
+The routed layout of `cqe_fast` in the recorded run, drawn by `make flow-picture-final CQE_GRADE=fast` from the routed DEF: the sixteen witness banks in facing pairs along the north edge with their 8 um channels, the eight lane SRAMs in the middle band, the table SRAM at the east edge, and the signal wires on M4 (red, vertical) and M5 (green, horizontal). Both links leave on the south edge. The layout of `cqe` has the same floorplan.
 
 ## Status
 
-**Release 1.0 is commit a0ac153.** Its release run of the sign-off command gave SIGNOFF PASS with nothing pending (31 checks passed; frozen, antenna and levels have nothing to judge), on the build that `make signoff` made from a clean checkout with an empty `build/` (runs 008 and 009). The hand-off set is built by `make handoff`, and doc/integration.rst tells the chip top how to use it.
+**Release 1.1 is commit 9a16f35**, with both levels. The recorded run (`make signoff --record` from a clean checkout of 4757a01 with an empty `build/`, run 012) gave SIGNOFF PASS for `cqe` and for `cqe_fast`, with every own check passing and nothing pending, and the release runs on 9a16f35 (`signoff run --release` on each configuration, run 014) gave SIGNOFF PASS for both levels, 31 checks passed each, with nothing open. Release 1.0 (commit a0ac153) is `cqe` at 1.05 GHz as first signed off. `make handoff` and `make handoff CQE_GRADE=fast` build each level's hand-off set, and doc/integration.rst tells the chip top how to use them.
 
-Closed: every target of the specification below, the outline goal of the locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. Nothing stands in `signoff/pending`.
+Closed for both levels: every target of the specification below, the outline goal of each level's locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. `cqe_fast` drops into release 1.0's outline: its die, LEF abstract and pin order equal release 1.0's byte for byte, and the floorplan check holds every pin to them. The grade needed no RTL change: the layout of release 1.0's RTL at 0.833 ns met setup, and its only misses were hold at FF at one lane's SRAM write-data pins, which the new clock tree cleared (runs 010 and 011). Nothing stands in `signoff/pending`.
+
+Since release 1.0, for both levels: the standalone SDC is written for each mode and corner and checked at each corner, the constraints are read again once the lockup latch exists, the gather's assertion waits while a reset port is asserted (the four-state `both_resets` runs from random starts 3, 4 and 5 pass), the table SRAM's model holds every enabled cycle to the schedule, and the clock tree uses LVT buffers with each SRAM's clock brought to the registers' mean.
 
 Open or weak, and written down:
 - The SRAM macros have typical timing views and no layout, so SRAM paths, power and IR drop are estimates, and DRC and LVS take the macros as their LEF pins. The sign-off DRC runs on 88 of the die's 437 windows.
-- One mutant survives: an inverted clock at one accumulator bank's clock gate moves that bank's updates half a cycle early. Every register that samples it, its own accumulate path included, does so at a later rising edge, where the value is the same, so no port shows it in a simulation without delays. `make gate-edge`, a bench check bound to every clock gate, sees it; the sign-off bench cannot, because it may not reach inside the design.
-- The table SRAM's schedule check sees only two reads in consecutive cycles, so a single extra enable in an idle stretch would pass it.
-- The functional SDC is read before the chains are stitched, so the lockup latch's exception applies only from the clock tree step on, and placement reports the latch's path as failing.
+- One mutant survives in both levels: an inverted clock at one accumulator bank's clock gate moves that bank's updates half a cycle early. Every register that samples it does so at a later rising edge, where the value is the same, so no port shows it in a simulation without delays. `make gate-edge`, a bench check bound to every clock gate, sees it, and the sign-off bench cannot, because it may not reach inside the design.
+- `cqe_fast` has the thinner margins: setup +23.5 ps at SS and hold +6.5 ps at FF. Its inbound link binds the rate at 1.2 GHz, so a pass reaches 0.8 nonzeros per lane per cycle only with at least 6.74 nonzeros for each witness element sent (2.9 for `cqe`); the workload uses 97.6% of the link.
+- The table model's check accepts a pass cut inside a row's two reads as a reset when a write or a new pass start follows after 16 idle cycles, so a design that drops only a pass's last read would show only as a wrong result.
 - Rows of 3 nonzeros reach 0.32 nonzeros per lane per cycle, because the combine unit takes one row every two cycles at four lanes. The target holds for rows of 8 or more.
-- The bench and the reference model were both written from the interface, so a shared misreading would not show. The four-state check covers both resets at their minimum length only. In the four-state simulator, the gather's latency assertion can fire before reset has acted when the run starts from a random state (seeds 4 and 5 of the `both_resets` run).
+- The bench and the reference model were both written from the interface, so a shared misreading would not show. The four-state check covers both resets at their minimum length only.
+- The standalone SDC files are exact only at their own corner, and a chip-top session that times several corners against one SDC cannot use them.
 
 ## Targets and results
 
-Figures come from the run and commit named in the last column. The records are in `runs/`.
+Figures come from the run and commit named in each cell. The records are in `runs/`, and `runs/signoff.csv` holds the recorded figures of both levels.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | `cqe` | `cqe_fast` |
 |---|---|---|---|
-| Core clock | 1.05 GHz (0.952 ns) at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +46.3 ps | run 008 recorded, 93ba18c |
-| Fabric clock | 1.1 GHz (0.909 ns), asynchronous | met, inside the same slack figure | run 008 recorded, 93ba18c |
-| Hold | 10 ps uncertainty, every corner and mode | +9.8 ps at FF | run 008 recorded, 93ba18c |
-| Scan shift | 100 MHz | setup +469 ps, hold +9.8 ps | run 008 recorded, 93ba18c |
-| Link budgets | 400 ps in, 450 ps out, from the mean clock arrival | met, port skew 19.3 ps | run 008 recorded, 93ba18c |
-| Threshold flavours | no SLVT in any netlist or the routed database | 0 SLVT in the synthesized netlist, the final netlist and the routed DEF | hand-off Vt-mix reports, run 008, 93ba18c |
-| Outline | rectangle 1.25 wide to 1 high, 66% utilization | die 226.80 x 181.44 um (41,150.6 um2, goal 40,100 to 42,600), core 222.48 x 177.12 um, cells and macros 66.9% of the core at placement | floorplan check and sign-off, run 008, 93ba18c |
-| Pins | both links on the south edge | every pin on M5 on the south edge | floorplan check, run 008, 93ba18c |
-| Layers | signals M1 to M7, M8 and M9 supply only | met | sign-off routing check, run 008, 93ba18c |
-| Static IR drop | at most 3% per rail | 0.91% on VDD and on VSS (estimate: SRAM power as stated) | run 008 recorded, 93ba18c |
-| Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 | bench workload and short_rows runs, run 008, 93ba18c |
-| Size | about 85,000 instances, 25 SRAM macros | 83,739 placed cells without fill and taps, 25 macros | run 008 recorded, 93ba18c |
-| Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end | scan-shift check, run 008, 93ba18c |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at release, 31 checks passed, faults 9 of 9, nothing pending | run 009 release, a0ac153 |
-| Power | none given | 176.8 mW at TT on the workload, 133.4 mW of it the macros' stated power | run 008 recorded, 93ba18c |
+| Core clock | 1.05 GHz (0.952 ns) for `cqe`, 1.2 GHz (0.833 ns) for `cqe_fast`, at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +41.0 ps (run 012, 4757a01) | setup slack +23.5 ps (run 012, 4757a01) |
+| Fabric clock | 1.1 GHz (0.909 ns), asynchronous | met, inside the same slack figure (run 012) | met, inside the same slack figure (run 012) |
+| Crossings | bounded by 0.909 ns (`cqe`) or 0.833 ns (`cqe_fast`) | met (run 012) | met, worst bound +38 ps on the reset input (runs 010, 012) |
+| Hold | 10 ps uncertainty, every corner and mode | +9.2 ps at FF (run 012) | +6.5 ps at FF (run 012) |
+| Scan shift | 100 MHz | setup +481 ps, hold +9.2 ps (run 012) | setup +430 ps, hold +6.5 ps (run 012) |
+| Link budgets | 400 ps in, 450 ps out, from the mean clock arrival | met, port skew 13.7 ps (run 012) | met, port skew 25.2 ps (run 012) |
+| Threshold flavours | no SLVT in any netlist or the routed database | 0 SLVT in the synthesized netlist, the final netlist and the routed DEF; 15.2% LVT (hand-off Vt-mix reports, run 012) | 0 SLVT in all three; 24.4% LVT (hand-off Vt-mix reports, run 012) |
+| Outline | rectangle 1.25 wide to 1 high, 66% utilization; `cqe_fast` in release 1.0's outline | die 226.80 x 181.44 um (41,150.6 um2), 66.9% at placement (floorplan check and sign-off, run 012) | the same die (goal 41,100 to 41,200 um2), 67.2% at placement (run 012) |
+| Pins | both links on the south edge; `cqe_fast` in release 1.0's pin order | every pin on M5 on the south edge (floorplan check, run 012) | the same pins, LEF and pin order as release 1.0, byte for byte (floorplan check, run 012) |
+| Layers | signals M1 to M7, M8 and M9 supply only | met (sign-off routing check, run 012) | met (run 012) |
+| Static IR drop | at most 3% per rail | 0.91% (6.4 mV), an estimate (run 012) | 0.98% (6.9 mV), an estimate (run 012) |
+| Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 012) | 0.8387 (rows of 12), 97.6% of the link; 0.3203 with rows of 3 (run 012) |
+| Size | about 85,000 instances, 25 SRAM macros | 82,107 placed cells without fill and taps, 25 macros; 74,950 synthesized (run 012) | 83,973 placed cells, 25 macros; 76,805 synthesized (run 012) |
+| Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end (scan-shift check, run 012) | the same (run 012) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35) | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35) |
+| Power | none given | 175.6 mW at TT on the workload (run 012) | 191.4 mW at TT on the workload (run 012) |
 
-The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of the sign-off configuration is a ceiling at twice that size, not the target. Synthesis gives 74,950 cells.
+The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of each sign-off configuration is a ceiling at twice that size, not the target.
 
-The RTL is frozen at commit eb1efa8. Later RTL changes need a reason from a report, a review or a failing test.
+The power figure is the sign-off's total on the workload at TT. The sign-off adds the requirements' stated macro power (2.0 mW for each 256x32 macro and 3.0 mW for each 256x64 and 128x64 macro, 59.0 mW for the 25) to each macro's own Liberty power at the workload's activity, and reports the sum as the macros' power. Of `cqe`'s 175.6 mW, 42.2 mW are in the standard cells, 74.4 mW in the macros by their Liberty views, and 59.0 mW the stated figure; `cqe_fast` has 47.9 mW, 84.5 mW and 59.0 mW of its 191.4 mW. Release 1.0's 176.8 mW split the same way into 43.4, 74.4 and 59.0 mW.
+
+The RTL is frozen at commit eb1efa8 and shared by both levels. The one later RTL change gates the gather's latency assertion while a reset port is asserted, and leaves the synthesized netlist byte for byte the same.
 
 ## Build and test
 
 ```
-make ci          # the landing test: model, function sign-off, synthesis, layout through routing, own checks
-make synth       # synthesis, then make vtmix and make equiv
-make route       # the layout through detailed routing
-make views       # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin order
-make handoff     # the hand-off set in build/handoff, with standalone SDC, clock report and manifest
-make signoff     # the hand-off set, every own check, then the whole sign-off run (SIGNOFF_ARGS adds --record or --release)
-make gate-edge   # bench runs with a check that every gated clock rises only with its source clock
-make worst-paths # worst paths of the last whole sign-off run
-make bench       # the twelve testbench runs in both simulators
-make model       # the reference model's cases against the committed ones
+make ci                         # the landing test: model, and for each level the function sign-off, synthesis, layout through routing and own checks
+make synth                      # synthesis, then make vtmix and make equiv
+make route                      # the layout through detailed routing
+make views                      # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin order
+make handoff                    # the hand-off set in build/handoff/LEVEL, with standalone SDC, clock report and manifest
+make signoff                    # both levels: hand-off sets, own checks, then the whole sign-off runs (SIGNOFF_ARGS adds --record or --release)
+make gate-edge                  # bench runs with a check that every gated clock rises only with its source clock
+make worst-paths                # worst paths of the level's last whole sign-off run
+make bench                      # the twelve testbench runs in both simulators
+make model                      # the reference model's cases against the committed ones
 ```
 
-`make ci` is the test command that CI runs. It ends with a line that counts the passed and failed steps.
+Each target builds the level `cqe` by default and the level `cqe_fast` with `CQE_GRADE=fast` (for example `make handoff CQE_GRADE=fast`). `make ci` is the test command that CI runs. It ends with a line that counts the passed and failed steps.
 
 The project needs the installed EDA tools listed with their versions in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and is rebuilt from the committed files. A stage is redone when the content of its inputs changes.
 
@@ -72,12 +78,13 @@ The project needs the installed EDA tools listed with their versions in `tools/R
 | `rtl/` | the RTL, one module per file, with wrappers for the SRAMs, clock gates and synchronizers |
 | `tb/` | the self-checking testbench, the scan-shift bench and the four-state bench |
 | `model/` | the reference model, its tests and the generator of `tests/cases/` |
-| `constraints/` | SDC for the functional and scan shift modes |
+| `constraints/` | SDC for the functional and scan shift modes, with the level's core clock from `CQE_GRADE` |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and view scripts |
 | `tools/` | tool-specific scripts and make includes |
-| `scripts/` | own checks: threshold mix, floorplan and scan targets, CI steps, layout picture |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | the committed hand-off views (LEF abstract, pin order, Liberty at SS, TT and FF), written by `make views` |
+| `scripts/` | own checks: threshold mix, floorplan and scan targets, hand-off constraints, CI steps, layout picture |
+| `signoff/` | sign-off configurations of both levels, locked limits and the pending list |
+| `designs/` | the design file of `cqe_fast` (that of `cqe` is `design.json`) |
+| `views/` | the committed hand-off views of each level (LEF abstract, pin order, Liberty at SS, TT and FF), written by `make views` |
 | `tests/` | the model's known-answer cases and the planted faults of the own checks |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and the records of the runs that decided something |
