@@ -1,5 +1,4 @@
 FLOW_WORK := $(abspath build/flow)
-FLOW_VARIANT ?= $(CQE_GRADE)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cqe/$(FLOW_VARIANT)
 FLOW_NETLIST ?= $(SYNTH_DIR)/cqe.v
 FLOW_SDC ?= constraints/func.sdc
@@ -9,25 +8,30 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/cqe/$(FLOW_VARIANT)
 FLOW_VIEWS := $(FLOW_RESULTS)/views
 
 # The netlist comes from synthesis, so the flow is told with -o never to
-# remake its own. A new netlist or SDC drops the synthesis database instead.
+# remake its own. A netlist or constraints of new content drop the synthesis
+# database instead; a new date alone, as in a fresh checkout, does not.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(FLOW_PNR) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+$(FLOW_RESULTS)/netlist.sha: STAMP_INPUTS = $(FLOW_NETLIST)
+$(FLOW_RESULTS)/constraints.sha: STAMP_INPUTS = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RESULTS)/netlist.sha
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_NETLIST) $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_RESULTS)/constraints.sha
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_SDC) $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 .PHONY: flow-input flow-floorplan flow-place flow-cts flow-grt flow-route flow-final
-flow-input: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+flow-input: $(FLOW_NETLIST)
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
 flow-floorplan: flow-input
 	$(FLOW_MAKE) floorplan
@@ -44,9 +48,14 @@ flow-grt: flow-input
 flow-route: flow-input
 	$(FLOW_MAKE) route
 
-# final report with extraction, the final DEF and netlist, and the GDS merge
+# final report with extraction, the final DEF and netlist, and the GDS merge;
+# an ECO level's final layout comes from its ECO stage
+ifeq ($(CQE_ECO),)
 flow-final: flow-input
 	$(FLOW_MAKE) finish
+else
+flow-final: eco-final
+endif
 
 # Hook scripts are no prerequisites of the flow's steps: after a change, the
 # stage that runs the hook is cleaned, and the flow restarts from there.
@@ -67,9 +76,14 @@ flow-clean-final:
 
 # The router's database can't be read by the open tools: the placed layout
 # goes to them and to the early sign-off as DEF.
-$(FLOW_WORK)/$(FLOW_VARIANT)/placed.def: $(FLOW_RESULTS)/3_place.odb
+# An ECO level has no placement stage of its own: its placed layout is its
+# final one with the signal wires left out.
+FLOW_PLACED_ODB := $(if $(CQE_ECO),$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/3_place.odb)
+FLOW_PLACED_WIRES := $(if $(CQE_ECO),foreach net [[ord::get_db_block] getNets] { if { [$$net getWire] ne \"NULL\" } { odb::dbWire_destroy [$$net getWire] } },)
+
+$(FLOW_WORK)/$(FLOW_VARIANT)/placed.def: $(FLOW_PLACED_ODB)
 	mkdir -p $(@D)
-	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(FLOW_WORK)/$(FLOW_VARIANT)/write_placed_def.tcl
+	printf 'read_db %s\n%s\nwrite_def %s\n' $< "$(FLOW_PLACED_WIRES)" $@ > $(FLOW_WORK)/$(FLOW_VARIANT)/write_placed_def.tcl
 	$(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_WORK)/$(FLOW_VARIANT)/write_placed_def.tcl \
 		> $(FLOW_WORK)/$(FLOW_VARIANT)/write_placed_def.log 2>&1
 

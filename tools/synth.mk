@@ -5,9 +5,20 @@ CQE_GRADE ?= base
 export CQE_GRADE
 CQE_CORE_PERIOD_NS := $(if $(filter fast,$(CQE_GRADE)),0.833,0.952)
 export CQE_CORE_PERIOD_NS
-CQE_LEVEL := cqe$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))
-SYNTH_DIR := build/synth$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))
-SYNTH_RTL := rtl/cqe_pkg.sv $(filter-out rtl/cqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The ECO levels: CQE_ECO=eco1 builds cqe_eco1 or cqe_fast_eco1 from the
+# patched copy of the RTL in build/eco1, on the released level's layout.
+CQE_ECO ?=
+export CQE_ECO
+CQE_LEVEL := cqe$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))$(if $(CQE_ECO),_$(CQE_ECO))
+SYNTH_DIR := build/synth$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))$(if $(CQE_ECO),_$(CQE_ECO))
+# An ECO level's layout is its own variant, started from its grade's.
+FLOW_START_VARIANT := $(CQE_GRADE)
+FLOW_VARIANT ?= $(if $(CQE_ECO),$(if $(filter base,$(CQE_GRADE)),,$(CQE_GRADE)_)$(CQE_ECO),$(CQE_GRADE))
+CQE_RTL_DIR := $(if $(CQE_ECO),build/$(CQE_ECO)/rtl,rtl)
+export CQE_RTL_DIR
+SYNTH_RTL_FILES := $(if $(CQE_ECO),$(patsubst rtl/%,$(CQE_RTL_DIR)/%,$(wildcard rtl/*.sv)),$(wildcard rtl/*.sv))
+SYNTH_RTL := $(CQE_RTL_DIR)/cqe_pkg.sv $(filter-out $(CQE_RTL_DIR)/cqe_pkg.sv,$(sort $(SYNTH_RTL_FILES)))
 SYNTH_SCRIPT_INPUTS := tools/synth.tcl constraints/func.sdc constraints/common.tcl /opt/signoff/sdc.tcl
 SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIB_FILES = $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) \
@@ -24,7 +35,7 @@ SYNTH_LIB_FILES = $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.li
 FORCE:
 
 # synthesis
-$(SYNTH_DIR)/synth.sha: STAMP_TOOLS = gatesyn --version; echo grade $(CQE_GRADE);
+$(SYNTH_DIR)/synth.sha: STAMP_TOOLS = gatesyn --version; echo grade $(CQE_GRADE);$(if $(CQE_ECO), echo rtl $(CQE_RTL_DIR);)
 $(SYNTH_DIR)/synth.sha: STAMP_INPUTS = $(SYNTH_RTL) $(SYNTH_SCRIPT_INPUTS) $(SYNTH_LIB_FILES)
 
 # The run writes into its own folder, and a netlist that came out byte for byte
@@ -82,7 +93,7 @@ equiv: $(EQUIV_DIR)/verdict.txt
 
 # The layout's netlist is checked with scan shift off and without the scan
 # outputs, which the RTL ties low and the layout drives from the chains.
-LAYOUT_NETLIST ?= build/flow/results/asap7/cqe/$(CQE_GRADE)/6_final.v
+LAYOUT_NETLIST ?= build/flow/results/asap7/cqe/$(FLOW_VARIANT)/6_final.v
 LAYOUT_EQUIV_DIR := $(SYNTH_DIR)/equiv_layout
 
 define DROP_SCAN_OUT

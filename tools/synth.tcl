@@ -48,8 +48,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set sources [list rtl/cqe_pkg.sv]
-foreach file [lsort [glob rtl/*.sv]] {
+set rtl_dir rtl
+if {[info exists ::env(CQE_RTL_DIR)] && $::env(CQE_RTL_DIR) ne ""} { set rtl_dir $::env(CQE_RTL_DIR) }
+set sources [list $rtl_dir/cqe_pkg.sv]
+foreach file [lsort [glob $rtl_dir/*.sv]] {
   if {$file ni $sources} { lappend sources $file }
 }
 
