@@ -2,7 +2,7 @@
 Flathead-CQE design review
 ==========================
 
-The plan was reviewed against the requirements alone by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R11 were found on the plan and findings S1 to S5 on the plan with those fixes. Finding S6 was found on the change to the scan chains that balances them through a lockup latch, reviewed against the requirements and the plan before the chains were changed. Findings G1 to G6 were found on the specification of the speed grade ``cqe_fast``, read against the requirements and the plan with the timing of release 1.0's RTL laid out at 0.833 ns, before any change for the grade. Every fix is part of the Flathead-CQE specification and the Flathead-CQE interface.
+The plan was reviewed against the requirements alone by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R11 were found on the plan and findings S1 to S5 on the plan with those fixes. Finding S6 was found on the change to the scan chains that balances them through a lockup latch, reviewed against the requirements and the plan before the chains were changed. Findings G1 to G6 were found on the specification of the speed grade ``cqe_fast``, read against the requirements and the plan with the timing of release 1.0's RTL laid out at 0.833 ns, before any change for the grade. Findings E1 to E4 were found on the plan of functional ECO 1, and findings E5 to E9 on the specification's section on ECO 1 with those fixes, read against the requirements and the plan with the released RTL and databases before the patch was written. Every fix is part of the Flathead-CQE specification and the Flathead-CQE interface.
 
 The last column names the testbench run (``+test=NAME``) or other check that covers each finding. A finding's coverage is only as good as that run or check. Every one of the twelve bench runs passed in the release run of release 1.0 (commit a0ac153), which the run table records, as did the routed timing in both modes. The floorplan and scan target check and the scan-shift check pass with the chains balanced. For release 1.1 the same holds for both levels in their recorded runs (commit 4757a01), which also cover findings G1 to G6: hold at FF +9.2 ps for ``cqe`` and +6.5 ps for ``cqe_fast``, setup at SS +41.0 ps and +23.5 ps, and the grade's floorplan check with release 1.0's die, pins and pin order.
 
@@ -130,3 +130,48 @@ The last column names the testbench run (``+test=NAME``) or other check that cov
      - low
      - The specification states that the grade's utilization is what its cells give, held to 66% +/- 2 by the floorplan check, and the README gives the measured figure.
      - floorplan and scan target check on ``cqe_fast``
+   * - E1
+     - Pass k = 5 raises BAD_HEADER, and the beat waits in the outbound FIFO without credits. ``core_rst_n`` alone follows, the same pass is retried and raises STRAY. Both status beats carry P = 1 and k = 5, and nothing shows that the first belongs to the aborted pass. Successive folds evaluate the same points, so k never names a pass.
+     - high
+     - Word 3 carries N, the count of POINT headers taken since the decoder resynchronized (modulo 2^16, bits 23:8), beside P and k, captured with the status. DISCARD_RESET is sent after every reset, with a count of 0 allowed.
+     - ``status_behind_result``, ``retried_pass``, the model's tests of N across 2^16
+   * - E2
+     - A new capture flop hung on the nearest leaf lands on ``config_clk``, whose gate never opens with a status, so it never loads and equivalence fails while the scan shift passes. On a ``fab_clk`` leaf it becomes an unsynchronized crossing, and stitched after an inbound FIFO flop its scan input is an unbounded ``fab_clk`` path in ``func``.
+     - medium
+     - Every new register runs on an ungated ``core_clk`` leaf that drives the status register and is stitched between two ``core_clk`` flops of chains 4 to 15. The ECO stage checks each new flop's clock, gate and chain neighbours and stops otherwise.
+     - the ECO stage's flop check, seen to fail on a flop put on ``config_clk`` (fault ``eco_flop_on_config_clk``), sign-off equivalence and crossings, scan shift through all 16 chains
+   * - E3
+     - A malformed POINT (k = 9, length 1) raises BAD_HEADER with the previous pass's P and k in word 3, and k = 9 appears nowhere in the beat.
+     - low
+     - No change: the header is not taken, so N does not move, and word 2 carries the header's type and length. The interface says so.
+     - ``malformed_point``
+   * - E4
+     - The released cases hold NO_PASS beats with word 3 = 0x80000000, and ``make model`` checks the cases against the model, so a patch of the RTL and bench alone fails either the bench or the model check, and the interface would still say that word 3 is 0.
+     - low
+     - The patch set holds the model, the testbench and the cases that the patched model writes, and the documents describe both versions.
+     - ``make eco-model``, the patched bench, the locked release bench on the ECO's RTL
+   * - E5
+     - The first goals capped the cells added and removed at 400 each and did not count the fill that new cells displace. Near the status register the rows hold about 3.2 fill cells per um, and the new cells with their fill come to about 390 removed and 390 to 460 added, over the goals or at them.
+     - medium
+     - The goals are derived from the change and from the released database's fill, as the specification gives them, and checked against the ECO stage's figures before they are set.
+     - the sign-off's frozen check and goals on both ECO levels
+   * - E6
+     - The outbound FIFO is full and no credits return. ``core_rst_n`` is pulsed, the S header comes and DISCARD_RESET waits in the status register, a pass runs and its result enters the FIFO on one credit, then ``core_rst_n`` is pulsed again and clears the waiting DISCARD_RESET. Two resets give one marker, so "every reset is marked" is false. A second reset before the first header with S does the same.
+     - medium
+     - The interface says that DISCARD_RESET marks each resynchronization, that resets before the earlier DISCARD_RESET reaches the outbound FIFO merge, and that every status beat follows the DISCARD_RESET of its own resynchronization.
+     - ``merged_resets``
+   * - E7
+     - After 65,536 POINT headers without a reset N is 0 with P = 1, against "N restarts at 0 only after such a beat", and "k of the N-th POINT header" names no header. The known-answer cases are far too short to reach the wrap.
+     - low
+     - k is the point number of the last POINT taken, and the interface states that N wraps to 0 with P = 1. The wrap is covered by the model's tests, and by a bench run where it fits.
+     - the model's tests of the wrap
+   * - E8
+     - Ordering the 41 new flops by position alone interleaves four leaves in one 26 by 11 um area, so the run can cross leaves up to 42 times. In the released chains 34% of links between leaves needed a hold buffer, against 0.4% inside a leaf.
+     - low
+     - The run is ordered leaf by leaf, and by position inside each leaf, and the ECO stage reports the run's leaf crossings.
+     - the ECO stage's figures (5 crossings on each level), hold in ``shift`` at FF, scan shift
+   * - E9
+     - The frozen layers were to include any lower layer that the ECO leaves untouched, but every layer from M1 to M7 changes: the new cells take pin access on M1, and their nets and the clock leaves that gain sinks are routed on M2 to M7.
+     - low
+     - The frozen table keeps exactly M8, M9, V7 and V8.
+     - the sign-off's frozen check on both ECO levels

@@ -344,7 +344,11 @@ An outbound beat holds four 32-bit words, word i in ``out_data[32i+31:32i]``. Bi
    * - 2
      - bit 31 = 1, bits 254:224 of the header concerned in bits 30:0, or 0 where the code names no header
    * - 3
-     - bit 31 = 1, bits 30:0 = 0
+     - bit 31 = 1, bits 30:0 = 0 in the levels of release 1.1. In the ECO levels ``cqe_eco1`` and ``cqe_fast_eco1``: bit 31 = 1, bits 30:24 = 0, N in bits 23:8, P in bit 7 and k in bits 6:0, as given below
+
+In the ECO levels, word 3 tells which pass a status beat concerns. N is the number of POINT headers taken since the decoder last resynchronized after a reset, modulo 2^16. P is 1 when at least one POINT header has been taken since then, and k is the point number of the last POINT header taken, or 0 while P is 0. N wraps after 65,535 to 0 with P = 1, so N = 0 with P = 1 means a count of a multiple of 2^16. The three fields are those that stood when the decoder took the beat that caused the status, so a status beat that waits for the arbiter or for credits keeps them while later POINT headers are taken. A POINT header that is not taken (BAD_HEADER) does not move them. The result beats are the same in all levels.
+
+In the ECO levels DISCARD_RESET marks each resynchronization, and every status beat leaves after the DISCARD_RESET of its own resynchronization. Resets that come before the DISCARD_RESET of an earlier one has been written into the outbound FIFO merge into one resynchronization with one DISCARD_RESET. This happens when a second reset comes before the first header with S, or when the DISCARD_RESET waits in the decoder's status register for outbound credits and a reset clears it (a status that the decoder had not yet sent is lost). DISCARD_RESET does not separate results, so a result written into the outbound FIFO before such a reset can stand between two resynchronizations without a marker of its own.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -357,7 +361,7 @@ An outbound beat holds four 32-bit words, word i in ``out_data[32i+31:32i]``. Bi
      - Header (word 2)
    * - 1
      - DISCARD_RESET
-     - when the first header with S arrives after a reset, if at least one beat was discarded before it
+     - when the first header with S arrives after a reset, if at least one beat was discarded before it. In the ECO levels at every such header, with a count of 0 when no beat was discarded
      - beats discarded since the reset
      - 0
    * - 2
@@ -450,7 +454,15 @@ Requests that meet
    * - a beat that arrives while ``core_rst_n`` is low
      - The beat is stored in the inbound FIFO on its credit and parsed after the reset, in resynchronization.
    * - a result or status beat in the outbound FIFO when ``core_rst_n`` falls
-     - The beat is kept and sent when credits allow.
+     - The beat is kept and sent when credits allow. In the ECO levels it comes before the DISCARD_RESET of that reset, and a status beat among them carries N, P and k of before the reset.
+   * - a status beat that waits behind a result while the next POINT header is taken (ECO levels)
+     - Word 3 keeps N, P and k of the beat that caused the status, so N is one less than that of a status of the new pass.
+   * - a status caused by the beat that follows a POINT header, in the next cycle (ECO levels)
+     - Word 3 carries the new pass: N counts that POINT, P = 1 and k is its point number.
+   * - a malformed POINT header, such as k = 9 with a length of 1 (ECO levels)
+     - The header is not taken, so BAD_HEADER carries N, P and k of the last POINT taken, and word 2 carries the malformed header with its k. The host places the refusal by N and by its own stream order.
+   * - a pass retried after ``core_rst_n`` alone with an older status beat still in the outbound FIFO (ECO levels)
+     - The older beat leaves first with its N of before the reset, then DISCARD_RESET, then the retried pass's status beats with N counted from 0 again.
 
 Resets
 ======
@@ -524,5 +536,7 @@ The reference model writes known-answer cases in pairs. ``NAME_in.hex`` holds on
      - m = 120 with rows of 20 nonzeros on even lanes and of 1 on odd lanes, so that the row window holds the short-row lanes back.
    * - malformed
      - Every status code but DISCARD_RESET. It has stray beats, every kind of malformed header, cut TABLE and WITNESS writes, and NONZERO packets outside a pass. One pass has its packets cut and interleaved with stray beats and an unknown header, and payload beats after its last row. Ignored bits are set in headers, table words, witness elements and slots, and a last pass reads the words that the cut writes left.
+
+The ECO levels' cases are written by the patched model and kept with the patch. They hold the same inbound beats. Their expected status beats carry N, P and k in word 3, and each case's status sequence begins with a DISCARD_RESET beat with a count of 0, since each case starts after a reset.
 
 Each case has fewer than 2,000 inbound beats. The cases depend on L. They are written for the value in the RTL package and must be written again when it changes.

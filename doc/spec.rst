@@ -618,6 +618,91 @@ At 0.833 ns the inbound link binds the rate. The link carries one beat a ``fab_c
 
 The grade's utilization is what its cells give in ``cqe``'s outline, and the floorplan check holds it to the same 66% +/- 2 as ``cqe``.
 
+Functional ECO 1
+================
+
+Release 1.2 changes the function once, as an ECO on the routed databases of both levels of release 1.1. Status beats of the ECO levels carry a pass number, because the order between a status beat and the result of the running pass is free and the point number alone does not name a pass, since successive folds evaluate the same points. Word 3 of every status beat carries N, P and k, and DISCARD_RESET is sent after every reset, with a count of 0 when nothing was discarded, as the Flathead-CQE interface gives them. Result beats do not change. The levels are ``cqe_eco1``, built from ``cqe``'s routed database as the flow variant ``eco1``, and ``cqe_fast_eco1``, built from ``cqe_fast``'s as the flow variant ``fast_eco1``. Both take the same change.
+
+The released RTL, scripts, constraints and design files stay as they are, so that make rebuilds both released databases. The RTL change and the test change (reference model, testbench and the cases that the patched model writes) are a patch set in ``eco/eco1/`` that make applies to a copy in ``build/eco1/``. The copy is synthesized with the released synthesis script and constraints of each level, and the ECO stage takes its netlist as the function to reach.
+
+Logic
+-----
+
+The decoder gains a pass counter and a capture of it beside the status register. Every new register is a plain register of ``core_clk`` without a clock gate, and none has an asynchronous reset.
+
+.. list-table:: New registers
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Register
+     - Bits
+     - Content
+   * - ``pass_count``
+     - 16
+     - POINT headers taken since the last reset, modulo 2^16. Cleared by the decoder's reset, and incremented in the cycle after a POINT header is taken, by the registered pass start ``pass_start``.
+   * - ``pass_seen``
+     - 1
+     - 1 once a POINT header has been taken since the last reset. Cleared by the decoder's reset.
+   * - ``stat_pass``
+     - 16
+     - ``pass_count`` plus ``pass_start`` when a status is emitted, loaded with the status code, so that a POINT taken in the cycle before counts.
+   * - ``stat_seen``
+     - 1
+     - ``pass_seen`` or ``pass_start``, loaded with the status code.
+   * - ``stat_point``
+     - 7
+     - ``pass_point``, the point number of the last POINT header taken, while ``pass_seen`` is 1, and 0 otherwise, loaded with the status code. The point register has no reset, so the mask keeps k at 0 before the first POINT.
+
+A status is emitted in the cycle in which the beat that causes it is at the decoder's action stage, and no POINT header can be taken between that beat and the emit, because the decoder does not move on while a status waits for the status register. The registers above therefore hold the counts of the causing beat, also when a status is emitted in the cycle after a POINT is taken, since the capture adds the pending pass start. The counter runs one cycle behind the take because the take settles late in the cycle: the first layout of a counter enabled by the take itself missed setup at 0.833 ns by 68 ps, on the increment behind the take. The 41 registers replace nothing. Word 3 of the status data becomes {1, 7'd0, ``stat_pass``, ``stat_seen``, ``stat_point``}, so the outbound arbiter selects 24 more bits between the result and the status, where release 1.1 had a constant 0. The decoder's resynchronization emits DISCARD_RESET at the first header with S whatever the discard count, which changes only the emit condition of that branch.
+
+The change takes 41 scan flops, about 60 cells for the counter, its increment and its clear, about 55 for the capture and the mask (each enabled register takes a select gate on its input and an inverter on its output, as the released status registers do), 24 for the wider select and a few for the emit condition: about 185 standard cells, with hold and repair buffers on top. The ECO stage takes this from the patched netlist and reuses every net of the released database that already computes a needed function, so the emit condition and the POINT take are not duplicated.
+
+Clocks and chains
+-----------------
+
+Every new register is a scan flop (``SDFHx1``, RVT or LVT) on an ungated ``core_clk`` leaf net of the clock tree that already clocks one of the status register's flops (``stat_valid``, ``stat_code``, ``stat_count``, ``stat_header``). A flop on a gated leaf, such as the configuration registers' ``config_clk``, would never load, since its gate does not open with a status, and one on a ``fab_clk`` leaf would be an unsynchronized crossing. The leaf nets and their buffers stay in place, and each takes at most 12 new sinks, so that its slew and skew move little. The new flops form one run in a chain among 4 to 15, between two neighbouring flops of that chain that are both on ungated ``core_clk`` leaves, chosen as the pair nearest to the new flops. The run is ordered by leaf, and by position from the first neighbour on inside each leaf, as the released chains are, because a shift path between two leaves needs a hold buffer far more often than one inside a leaf (a third of the released chains' links between leaves against 0.4% inside one). That chain grows from 1,345 to 1,386 flops, a balance of 0.970 against the 10% target. No new flop may stand next to a ``fab_clk`` flop or the lockup latch, so that no shift path crosses clocks and no scan input of a new flop is a ``fab_clk`` path in ``func``. The ECO stage checks each new flop's clock net, the absence of a gate between it and ``core_clk``, and its two chain neighbours, and stops on any other.
+
+Timing
+------
+
+The new paths are one register stage long and have released twins at the same places.
+
+.. list-table:: New paths and their released twins
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - New path
+     - Released twin
+     - Expected
+   * - ``pass_count`` increment and clear
+     - ``pass_start`` and ``pass_point`` from the POINT take
+     - a 16-bit increment behind the take; the twin's slack less about 60 ps at SS
+   * - ``pass_count`` to ``stat_pass``, ``pass_point`` to ``stat_point``
+     - the emit condition into ``stat_code`` and ``stat_count``
+     - the twin's slack, less the load of 24 more enables on the emit net
+   * - ``stat_pass`` and the others through the arbiter into the outbound FIFO's entries
+     - ``stat_count`` through the arbiter into the entries
+     - the twin's slack, with a mux in place of an AND gate
+   * - shift paths into and out of the new flops
+     - any shift path of a chain
+     - hold repaired at FF in ``shift``
+
+The twins' slack at SS and FF in both levels, and the new paths' slack after the ECO, are in the runs of the ECO stage. Repair after the edit is limited to the new cells and the nets that they touch, so a released path changes only through a new load on its net. That load is kept off every released net whose setup slack is below 320 ps, a third of the period: its new loads hang behind a buffer of their own (``BUFx2_ASAP7_75t_R``), placed with the new cells. The first edit without these buffers loaded the decoder's state register and the take logic with the new cone's pins and wires, and a released path from the state register to the lane open flags fell from 182 ps to 21 ps at 0.952 ns. Hold at FF in both modes must stay at or above zero on both levels, and ``cqe_fast`` starts from +6.5 ps.
+
+Frozen layout
+-------------
+
+The ECO levels' sign-off holds the layout to its released start, the routed database that make rebuilds for the level, with the check named frozen. It keeps the ports, the pin shapes, the pin order, the die and core outline, the placement of every cell (none moved or removed) and the clock tree (its cells, places and sinks). It also keeps the wires, vias and shapes on the supply layers M8 and M9 and on their via layers V7 and V8, which carry only the supply grid, since signals stop at M7. Every lower layer changes, because the new cells take pin access on M1 and their nets and the clock leaves that gain sinks are routed on M2 to M7. Only what the ECO must change is excepted, each with its reason:
+
+- the cells whose function changes, which the edit replaces or removes,
+- the new flops, which are new sinks of the clock tree's leaves,
+- the fill and decap cells that are removed to free sites for the new cells.
+
+Goals
+-----
+
+The ECO levels' sign-off configurations add goals on the frozen check's figures, derived from the change and from the released database. ``cells_moved`` is 0, because no released cell may move. Near the status register the released rows hold about 3.2 fill or decap cells per um of free row, mostly of one and two sites, and the new cells are about 110 um of row wide. ``cells_removed`` is therefore at most the released gates that the edit replaces (about 25) and the fill under the new cells (about 400), so at most 500. ``cells_added`` is at most the new logic (about 185 cells), the repair buffers of the new paths (at most 40) and the fill that plugs the gaps left beside the new cells (one or two cells a gap, about 300), so at most 550. ``nets_rerouted`` is at most the nets of the new cells, the nets whose pins change and the clock leaves and scan enables that gain sinks, about 300, so at most 600. The limits of each released level hold unchanged.
+
 Verification
 ============
 
