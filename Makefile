@@ -4,6 +4,7 @@
 include tools/synth.mk
 -include tools/flow.mk
 include tools/handoff.mk
+include eco/eco.mk
 
 # reference model: the committed cases must match it
 .PHONY: model
