@@ -31,6 +31,7 @@ handoff-set: synth
 	$(MAKE) --no-print-directory flow-views
 	$(MAKE) --no-print-directory handoff-sdc handoff-clocks
 	$(MAKE) --no-print-directory handoff-collect
+	$(if $(CQE_ECO),$(MAKE) --no-print-directory eco-changes)
 	$(MAKE) --no-print-directory handoff-sdc-check
 	$(MAKE) --no-print-directory handoff-manifest
 

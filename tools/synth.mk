@@ -16,6 +16,7 @@ SYNTH_DIR := build/synth$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))$(if 
 FLOW_START_VARIANT := $(CQE_GRADE)
 FLOW_VARIANT ?= $(if $(CQE_ECO),$(if $(filter base,$(CQE_GRADE)),,$(CQE_GRADE)_)$(CQE_ECO),$(CQE_GRADE))
 CQE_RTL_DIR := $(if $(CQE_ECO),build/$(CQE_ECO)/rtl,rtl)
+
 export CQE_RTL_DIR
 SYNTH_RTL_FILES := $(if $(CQE_ECO),$(patsubst rtl/%,$(CQE_RTL_DIR)/%,$(wildcard rtl/*.sv)),$(wildcard rtl/*.sv))
 SYNTH_RTL := $(CQE_RTL_DIR)/cqe_pkg.sv $(filter-out $(CQE_RTL_DIR)/cqe_pkg.sv,$(sort $(SYNTH_RTL_FILES)))
@@ -25,11 +26,13 @@ SYNTH_LIB_FILES = $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.li
 	$(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(SYNTH_LIB_DIR)/$(macro).lib)
 
 # Each stage runs when the content of its inputs changes, not their dates: a
-# stamp holds their checksums and is rewritten only when these differ.
+# stamp holds their checksums and is rewritten only when these differ. The
+# checksums go to a file of the shell's own, since two levels built side by
+# side can stamp the same copy at once.
 %.sha: FORCE
 	@mkdir -p $(@D)
-	@{ $(STAMP_TOOLS) sha256sum $(STAMP_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { $(STAMP_TOOLS) sha256sum $(STAMP_INPUTS); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -113,6 +116,7 @@ $(SYNTH_DIR)/equiv_layout.sha: $(LAYOUT_NETLIST) $(SYNTH_DIR)/cqe.v
 $(SYNTH_DIR)/equiv_layout.sha: STAMP_TOOLS = gatesyn --version; eqcheck --version;
 $(SYNTH_DIR)/equiv_layout.sha: STAMP_INPUTS = $(LAYOUT_NETLIST) $(SYNTH_RTL) tools/eqcheck/layout.yaml
 
+ifeq ($(CQE_ECO),)
 $(LAYOUT_EQUIV_DIR)/verdict.txt: $(SYNTH_DIR)/equiv_layout.sha
 	rm -rf $(LAYOUT_EQUIV_DIR)
 	mkdir -p $(LAYOUT_EQUIV_DIR)/in
@@ -126,6 +130,45 @@ $(LAYOUT_EQUIV_DIR)/verdict.txt: $(SYNTH_DIR)/equiv_layout.sha
 	cd "$$(realpath $(LAYOUT_EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 		|| { grep -i verdict eqcheck.out; exit 1; }
 	grep -i verdict $(LAYOUT_EQUIV_DIR)/eqcheck.out | tee $@
+else
+# An ECO level's layout keeps the released netlist around the edit, and
+# synthesis of the patched RTL builds that logic another way, so the search
+# from the RTL finds no relation between the registers. The proof goes in two
+# steps instead: the patched copy's synthesized netlist equals its RTL (make
+# equiv), and the layout equals that netlist register by register. scan_en is
+# held at 0 in both, so no flop takes its scan input, and the lockup latch,
+# which only passes scan data between two chains, is cut off with its output
+# tied low.
+define TIE_LOCKUP
+import re, sys
+text = open(sys.argv[1]).read()
+def tie(match):
+    output = re.search(r"\.Q\(\s*([^)\s]+)\s*\)", match.group(0))
+    return "\n assign " + output.group(1) + " = 1'b0;"
+text, count = re.subn(r"\n\s*DLLx\d_ASAP7_75t_[RL]\s+\S+\s*\([^;]*\);", tie, text)
+if count != 1:
+    sys.exit(f"{count} lockup latches in {sys.argv[1]}, not 1")
+open(sys.argv[2], "w").write(text)
+endef
+export TIE_LOCKUP
+
+$(SYNTH_DIR)/equiv_layout.sha: STAMP_INPUTS += $(SYNTH_DIR)/cqe.v tools/eqcheck/eco_layout.yaml
+
+$(LAYOUT_EQUIV_DIR)/verdict.txt: $(SYNTH_DIR)/equiv_layout.sha $(EQUIV_DIR)/verdict.txt
+	rm -rf $(LAYOUT_EQUIV_DIR)
+	mkdir -p $(LAYOUT_EQUIV_DIR)/in
+	gatesyn ref --top cqe $$(sed 's/^/--lib /' $(SYNTH_DIR)/run/libraries.txt) --remove-port scan_out \
+		-o $(LAYOUT_EQUIV_DIR)/in/ref.v --findings $(LAYOUT_EQUIV_DIR)/in/findings.txt $(SYNTH_RTL) \
+		> $(LAYOUT_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(LAYOUT_EQUIV_DIR)/ref.log; exit 1; }
+	python3 -c "$$DROP_SCAN_OUT" $(SYNTH_DIR)/cqe.v $(LAYOUT_EQUIV_DIR)/in/synth.v
+	python3 -c "$$DROP_SCAN_OUT" $(LAYOUT_NETLIST) $(LAYOUT_EQUIV_DIR)/net_scan.v
+	python3 -c "$$TIE_LOCKUP" $(LAYOUT_EQUIV_DIR)/net_scan.v $(LAYOUT_EQUIV_DIR)/in/net.v
+	sed "s|@LIBRARIES@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/run/libraries.txt | paste -sd,)|" \
+		tools/eqcheck/eco_layout.yaml > $(LAYOUT_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(LAYOUT_EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+		|| { grep -i verdict eqcheck.out; exit 1; }
+	{ cat $(EQUIV_DIR)/verdict.txt; grep -i verdict $(LAYOUT_EQUIV_DIR)/eqcheck.out; } | tee $@
+endif
 
 .PHONY: equiv-layout
 equiv-layout: $(LAYOUT_EQUIV_DIR)/verdict.txt
