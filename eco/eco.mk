@@ -23,8 +23,9 @@ $(ECO_COPY)/copy.done: $(ECO_COPY)/copy.sha
 .PHONY: eco-copy eco-model
 eco-copy: $(ECO_COPY)/copy.done
 
-# the copy's cases against the patched model
+# the patched model's tests, and the copy's cases against the patched model
 eco-model: eco-copy
+	cd $(ECO_COPY) && python3 -m pytest -q -p no:cacheprovider model
 	cd $(ECO_COPY) && python3 model/gen_cases.py --check
 
 ifneq ($(CQE_ECO),)
@@ -56,7 +57,7 @@ ECO_HOLD_MARGIN_PS := 0
 eco-start:
 	$(MAKE) --no-print-directory synth flow-final CQE_ECO=
 
-$(FLOW_RESULTS)/eco.sha: STAMP_INPUTS = eco/netlist_patch.py eco/eco_stage.tcl eco/eco_timing.tcl eco/check_new_flops.py \
+$(FLOW_RESULTS)/eco.sha: STAMP_INPUTS = eco/eco.mk eco/netlist_patch.py eco/eco_stage.tcl eco/eco_timing.tcl eco/check_new_flops.py \
 	$(ECO_START)/6_final.odb $(ECO_START)/6_final.v $(ECO_START)/6_final.spef $(ECO_START_REPORTS)/scan_order.csv \
 	$(SYNTH_DIR)/cqe.v $(FLOW_SDC) constraints/common.tcl $(FLOW_HOME)/platforms/asap7/config.mk
 
@@ -122,3 +123,21 @@ eco-frozen: $(FLOW_RESULTS)/eco.done
 	python3 eco/frozen_table.py --edit $(FLOW_RESULTS)/eco_edit.json \
 		--displaced $(FLOW_REPORTS)/eco_displaced_fill.txt \
 		--start build/flow/results/asap7/cqe/$(FLOW_START_VARIANT)/6_final.def --out $(ECO_FROZEN)
+
+# What changes for the chip top: every arc of each corner's Liberty view that
+# moved by more than 1 ps against release 1.1's committed view, and the change
+# list (cells added and removed, nets rerouted, the changed chains' lengths and
+# scan order). Both go into the level's hand-off set.
+ECO_RELEASED_VIEWS := views/$(if $(filter fast,$(CQE_GRADE)),cqe_fast,cqe)
+
+.PHONY: eco-changes
+eco-changes:
+	test -n "$(CQE_ECO)"
+	mkdir -p $(HANDOFF_DIR)
+	$(foreach c,slow typ fast,python3 scripts/compare_liberty.py --threshold-ps 1 \
+		--out $(HANDOFF_DIR)/liberty_changes_$(c).txt $(ECO_RELEASED_VIEWS)/cqe_$(c).lib $(FLOW_VIEWS)/cqe_$(c).lib &&) true
+	python3 scripts/eco_change_list.py --released-def $(ECO_START)/6_final.def --eco-def $(FLOW_RESULTS)/6_final.def \
+		--released-chains $(ECO_START_REPORTS)/scan_chains.csv --eco-chains $(FLOW_REPORTS)/scan_chains.csv \
+		--released-order $(ECO_START_REPORTS)/scan_order.csv --eco-order $(FLOW_REPORTS)/scan_order.csv \
+		--touched $(FLOW_REPORTS)/eco_touched_nets.txt --out $(HANDOFF_DIR)/change_list.rst
+	cp $(FLOW_REPORTS)/scan_chains.csv $(FLOW_REPORTS)/scan_order.csv $(HANDOFF_DIR)/

@@ -17,7 +17,7 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 2048
+WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
 # scan flops and clock gates of the kit, by function
@@ -248,16 +248,24 @@ def register_key(name):
     return re.sub(r"\$_\w+$", "", name)
 
 
-# Random values alone almost never make a wide register 0 or all ones, so a
-# changed condition such as a count of 0 would pass unseen. In each pattern a
-# bus is random, all 0 or all 1, a quarter of the patterns each way.
+# Random values alone almost never make a wide register 0, all ones or nearly
+# so, and a changed condition such as a count of 0 would pass unseen. In each
+# pattern a bus is all 0 or all 1 (a quarter of the patterns each), sparse or
+# dense (an eighth each, one bit in 16 set or clear), or random.
 def biased_word(name):
     group = re.sub(r"\[\d+\]$", "", name)
     first = random_word("group-a:" + group)
     second = random_word("group-b:" + group)
+    third = random_word("group-c:" + group)
     zeros = first & second
     ones = first & ~second & MASK
-    return (random_word(name) & ~(zeros | ones) & MASK) | ones
+    sparse = ~first & second & third & MASK
+    dense = ~first & second & ~third & MASK
+    rare = MASK
+    for index in range(4):
+        rare &= random_word(f"bit-{index}:" + name)
+    value = random_word(name) & ~(zeros | ones | sparse | dense) & MASK
+    return value | ones | (sparse & rare) | (dense & ~rare & MASK)
 
 
 class Model:
@@ -492,7 +500,8 @@ def main():
             register = register_key(instance)
             if register in released_names:
                 raise ValueError(f"register {register} exists but its output does not match")
-            name = register
+            # the synthesized name, which the equivalence proof pairs by
+            name = instance
             output = label((register, "")) + "_q"
             realized[net] = output
             new_nets.append(output)

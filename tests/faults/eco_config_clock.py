@@ -9,7 +9,7 @@ text = open(path).read()
 gated = re.search(r"\\u_decoder\.cfg_rows\[0\]\S*\s+\(\.CLK\(([^)\s]+)\s*\)", text)
 if not gated:
     sys.exit("no configuration register in " + path)
-flop = re.search(r"(\\u_decoder\.stat_pass\[0\]\s+\(\.CLK\()([^)\s]+)(\s*\))", text)
+flop = re.search(r"(\\u_decoder\.stat_pass\[0\]\S*\s+\(\.CLK\()([^)\s]+)(\s*\))", text)
 if not flop:
     sys.exit("no new flop u_decoder.stat_pass[0] in " + path)
 text = text[:flop.start(2)] + gated.group(1) + text[flop.end(2):]
