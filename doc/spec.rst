@@ -701,7 +701,7 @@ The ECO levels' sign-off holds the layout to its released start, the routed data
 Goals
 -----
 
-The ECO levels' sign-off configurations add goals on the frozen check's figures, derived from the change and from the released database. ``cells_moved`` is 0, because no released cell may move. Near the status register the released rows hold about 3.2 fill or decap cells per um of free row, mostly of one and two sites, and the new cells are about 110 um of row wide. ``cells_removed`` is therefore at most the released gates that the edit replaces (about 25) and the fill under the new cells (about 400), so at most 500. ``cells_added`` is at most the new logic (about 185 cells), the repair buffers of the new paths (at most 40) and the fill that plugs the gaps left beside the new cells (one or two cells a gap, about 300), so at most 550. ``nets_rerouted`` is at most the nets of the new cells, the nets whose pins change and the clock leaves and scan enables that gain sinks, about 300, so at most 600. The limits of each released level hold unchanged.
+The ECO levels' sign-off configurations add goals on the frozen check's figures, derived from the change. ``cells_moved`` is 0, because no released cell may move. ``cells_added`` counts the new logic cells and buffers: the edit's cells (about 300, of which 41 flops, since the new emit condition changes the capture of every status register bit and the word 3 select adds 24 gates), one isolating buffer for each released net with new loads and short slack (at most about 70 of the nets that gain loads), and the repair's few buffers, so at most 450. ``cells_removed`` counts the released gates that the edit replaces, about 100, so at most 150. The frozen check takes fill and decap cells as no change, so the fill that new cells displace (300 to 450 cells) and the fill that plugs the gaps beside them are counted by the ECO stage only. ``nets_rerouted`` counts the nets of the new cells, the nets whose pins change, the clock leaves and scan enables that gain sinks (about 600 together) and the neighbours that the router moves, so at most 1,000. The limits of each released level hold unchanged.
 
 Verification
 ============
