@@ -13,6 +13,26 @@ proc to_um { value } {
   return [expr { $value / 1000.0 }]
 }
 
+# The database keeps brackets in names escaped, as the netlist reader wrote
+# them, so new names are made the same way, or the DEF and the parasitics of
+# the final layout would name them differently.
+proc db_name { name } {
+  return [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]
+}
+proc find_net { name } {
+  set net [$::block findNet [db_name $name]]
+  if { $net eq "NULL" } {
+    set net [$::block findNet $name]
+  }
+  return $net
+}
+proc find_inst { name } {
+  set inst [$::block findInst [db_name $name]]
+  if { $inst eq "NULL" } {
+    set inst [$::block findInst $name]
+  }
+  return $inst
+}
 set figures_file $::env(REPORTS_DIR)/eco_figures.txt
 set figures [open $figures_file w]
 proc figure { name value } {
@@ -69,7 +89,7 @@ foreach item $eco_reconnect {
 set isolate_below [setting ECO_ISOLATE_SLACK_PS]
 set isolated {}
 foreach net_name [dict keys $loaded] {
-  set net [$block findNet $net_name]
+  set net [find_net $net_name]
   if { $net eq "NULL" } {
     utl::error FLW 9115 "The edit loads net $net_name, which the database lacks."
   }
@@ -106,7 +126,7 @@ proc touch { net } {
   }
 }
 proc net_of { name } {
-  set net [$::block findNet $name]
+  set net [find_net $name]
   if { $net eq "NULL" } {
     utl::error FLW 9102 "The edit names net $name, which the database lacks."
   }
@@ -114,10 +134,10 @@ proc net_of { name } {
 }
 
 foreach name $eco_new_nets {
-  if { [$block findNet $name] ne "NULL" } {
+  if { [find_net $name] ne "NULL" } {
     utl::error FLW 9103 "New net $name exists already."
   }
-  touch [odb::dbNet_create $block $name]
+  touch [odb::dbNet_create $block [db_name $name]]
 }
 
 set new_insts {}
@@ -127,7 +147,7 @@ foreach cell $eco_new_cells {
   if { $master eq "NULL" } {
     utl::error FLW 9104 "No master $master_name for $name."
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [db_name $name]]
   if { $inst eq "NULL" } {
     utl::error FLW 9105 "Cannot create $name."
   }
@@ -145,7 +165,7 @@ foreach cell $eco_new_cells {
 
 foreach item $eco_reconnect {
   lassign $item inst_name pin net_name
-  set inst [$block findInst $inst_name]
+  set inst [find_inst $inst_name]
   if { $inst eq "NULL" } {
     utl::error FLW 9107 "The edit names instance $inst_name, which the database lacks."
   }
@@ -159,7 +179,7 @@ foreach item $eco_reconnect {
 
 set removed_cells 0
 foreach inst_name $eco_removed {
-  set inst [$block findInst $inst_name]
+  set inst [find_inst $inst_name]
   if { $inst eq "NULL" } {
     utl::error FLW 9108 "The edit removes $inst_name, which the database lacks."
   }
@@ -187,7 +207,7 @@ figure logic_cells_removed $removed_cells
 set buffer_master [$db findMaster [setting ECO_ISOLATE_BUFFER]]
 set index 0
 foreach net_name [lsort [dict keys $isolated]] {
-  set net [$block findNet $net_name]
+  set net [find_net $net_name]
   incr index
   set name "[setting ECO_PREFIX]_isolate_$index"
   set inst [odb::dbInst_create $block $buffer_master $name]
@@ -196,7 +216,7 @@ foreach net_name [lsort [dict keys $isolated]] {
   [$inst findITerm Y] connect $output
   foreach load [dict get $loaded $net_name] {
     lassign $load inst_name pin
-    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set iterm [[find_inst $inst_name] findITerm $pin]
     $iterm disconnect
     $iterm connect $output
   }
@@ -329,7 +349,8 @@ foreach name [dict keys $leaves] {
 
 set new_flops {}
 foreach name $eco_new_flops {
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
+  set name [$inst getName]
   lappend new_flops $inst
   lassign [dict get $targets $name] x y
   set best ""
@@ -409,8 +430,8 @@ foreach chain [dict keys $chains] {
   }
   set members [dict get $chains $chain]
   for { set i 0 } { $i + 1 < [llength $members] } { incr i } {
-    set first [$block findInst [lindex $members $i]]
-    set second [$block findInst [lindex $members [expr { $i + 1 }]]]
+    set first [find_inst [lindex $members $i]]
+    set second [find_inst [lindex $members [expr { $i + 1 }]]]
     if { $first eq "NULL" || $second eq "NULL" } {
       continue
     }
