@@ -2,47 +2,149 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-missed=()
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+started=$SECONDS
 
+# CI_LEVELS narrows a run by hand. A level left out is counted as a failed
+# step, so that such a run never passes.
+all_levels="cqe cqe_eco1 cqe_fast cqe_fast_eco1"
+levels=${CI_LEVELS:-$all_levels}
+
+selected() {
+  [[ " $levels " == *" $1 "* ]]
+}
+
+# Each step writes its own log and one line of results: name, verdict,
+# seconds and log.
 step() {
   local name=$1
   shift
-  echo "== $name: $*"
+  local log=$logs/${name// /-}.log
   local start=$SECONDS
-  if "$@"; then
+  local verdict=passed
+  echo "$(date +%T) == $name: $*"
+  "$@" > "$log" 2>&1 || verdict=FAILED
+  local seconds=$((SECONDS - start))
+  echo "$(date +%T) -- $name $verdict in $seconds s"
+  if [ "$verdict" = FAILED ]; then
+    tail -n 20 "$log" | sed "s|^|   $name: |"
+  fi
+  printf '%s\t%s\t%s\t%s\n' "$name" "$verdict" "$seconds" "$log" >> "$results"
+}
+
+# function checks of one level, which fail plainly where the level has no
+# configuration yet
+function_sign_off() {
+  local level=$1
+  local checks=$2
+  if [ ! -f "signoff/$level.toml" ]; then
+    echo "no sign-off configuration signoff/$level.toml: the function checks of $level can't run"
+    return 1
+  fi
+  signoff run "signoff/$level.toml" --only "$checks" -j "$threads" --out "build/signoff/ci-function-$level"
+}
+
+not_run() {
+  echo "$1 is not in CI_LEVELS ($levels)"
+  return 1
+}
+
+# One level: RTL and bench, synthesis with its threshold mix and proof, the
+# layout with its checks, the early sign-off and the proof of the routed
+# netlist, and the own checks. Mutants and coverage run once for each RTL and
+# bench, on the base grade, since both grades share them.
+level_steps() {
+  local level=$1
+  if ! selected "$level"; then
+    step "$level" not_run "$level"
+    return
+  fi
+  local grade=base
+  local eco=
+  local checks=lock,design,bench
+  [[ $level == cqe_fast* ]] && grade=fast
+  [[ $level == *_eco1 ]] && eco=eco1
+  [ "$grade" = base ] && checks=$checks,coverage,mutants
+  local settings=(CQE_GRADE=$grade CQE_ECO=$eco FLOW_THREADS=$threads CHECKS_THREADS=$checks_threads)
+  step "$level function" function_sign_off "$level" "$checks"
+  step "$level synthesis" make --no-print-directory synth vtmix equiv "${settings[@]}"
+  step "$level layout" make --no-print-directory flow-ci "${settings[@]}"
+  step "$level scan-shift" make --no-print-directory scan-shift "${settings[@]}"
+  step "$level four-state" make --no-print-directory xcheck "${settings[@]}"
+}
+
+# A pipeline runs its levels in series on its own cores. Tools that choose
+# their thread count from the cores they may use (signoff's early run) or
+# that fix it at eight (synthesis, the equivalence checker) stay within them
+# too.
+pipeline() {
+  local cores=$1
+  shift
+  threads=$(echo "$cores" | tr ',' '\n' | wc -l)
+  results=$logs/results-$1.txt
+  : > "$results"
+  if command -v taskset > /dev/null; then
+    taskset -pc "$cores" $BASHPID > /dev/null
+  fi
+  for level in "$@"; do
+    level_steps "$level"
+  done
+}
+
+# the cores, split between the two pipelines
+mapfile -t cores < <(python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)), sep="\n")')
+half=$(((${#cores[@]} + 1) / 2))
+first_cores=$(IFS=,; echo "${cores[*]:0:half}")
+second_cores=$(IFS=,; echo "${cores[*]:half}")
+second_cores=${second_cores:-$first_cores}
+checks_threads=2
+echo "ci: levels $levels; cqe and cqe_eco1 on cores $first_cores, cqe_fast and cqe_fast_eco1 on cores $second_cores"
+
+# reference models, before the pipelines, since the ECO's copy in build/ that
+# the model check makes is read by both ECO pipelines
+results=$logs/results-model.txt
+: > "$results"
+threads=1
+step "model tests" python3 -m pytest -q -p no:cacheprovider model
+step "model cases" make --no-print-directory model
+if selected cqe_eco1 || selected cqe_fast_eco1; then
+  step "eco1 model cases" make --no-print-directory eco-model
+fi
+
+trap 'trap - INT TERM; kill 0' INT TERM
+pipeline "$first_cores" cqe cqe_eco1 &
+first=$!
+pipeline "$second_cores" cqe_fast cqe_fast_eco1 &
+second=$!
+stopped=()
+wait $first || stopped+=("cqe, cqe_eco1")
+wait $second || stopped+=("cqe_fast, cqe_fast_eco1")
+
+# summary
+echo
+printf '%-26s  %-6s  %8s  %s\n' step result time log
+passed=0
+failed=0
+missed=()
+while IFS=$'\t' read -r name verdict seconds log; do
+  printf '%-26s  %-6s  %6s s  %s\n' "$name" "$verdict" "$seconds" "$log"
+  if [ "$verdict" = passed ]; then
     passed=$((passed + 1))
-    echo "-- $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     missed+=("$name")
-    echo "-- $name FAILED in $((SECONDS - start)) s"
   fi
-}
-
-# reference model
-step model-tests python3 -m pytest -q -p no:cacheprovider model
-step model-cases make --no-print-directory model
-
-# each level: RTL and bench with mutants and coverage, synthesis with its
-# threshold mix and proof, the layout through routing with its checks, the
-# early sign-off and the proof of the routed netlist, and the own checks
-for level in cqe cqe_fast; do
-  grade=base
-  if [ "$level" = cqe_fast ]; then
-    grade=fast
-  fi
-  step "$level function" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
-    --out "build/signoff/ci-function-$level"
-  step "$level synthesis" make --no-print-directory synth vtmix equiv CQE_GRADE=$grade
-  step "$level layout" make --no-print-directory flow-ci CQE_GRADE=$grade
-  step "$level scan-shift" make --no-print-directory scan-shift CQE_GRADE=$grade
-  step "$level four-state" make --no-print-directory xcheck CQE_GRADE=$grade
+done < <(cat "$logs"/results-model.txt "$logs"/results-cqe.txt "$logs"/results-cqe_fast.txt 2> /dev/null)
+for name in "${stopped[@]}"; do
+  echo "the pipeline of $name stopped before its end"
+  failed=$((failed + 1))
+  missed+=("pipeline $name")
 done
-
+echo "wall time $((SECONDS - started)) s"
 if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${missed[*]}"
+  echo "failed steps: $(IFS=,; echo "${missed[*]}" | sed 's/,/, /g')"
 fi
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

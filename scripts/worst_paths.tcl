@@ -28,10 +28,86 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef [setting WORST_SPEF]
+
+# Drivers without parasitics, by what they drive. The layout routes every
+# net with a load, so a driver of one must have parasitics, as in sign-off.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { error "cannot read report_parasitic_annotation" }
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> unannotated partial]} {
+    error "cannot read report_parasitic_annotation"
+}
+set listed {unannotated {} partial {}}
+set part {}
+foreach line [split $annotation \n] {
+    set line [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partly]} {
+        set part [expr {$partly eq "" ? "unannotated" : "partial"}]
+    } elseif {$line ne "" && $part ne ""} {
+        dict lappend listed $part $line
+    }
+}
+if {[llength [dict get $listed unannotated]] != $unannotated || [llength [dict get $listed partial]] != $partial} {
+    error "cannot read the drivers that report_parasitic_annotation lists"
+}
+
+proc driver_class {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        set instance [$pin instance]
+        set directions [lmap port [get_lib_pins -of_objects [get_lib_cells -of_objects $instance]] { get_property $port direction }]
+        if {[get_property $instance is_memory]} {
+            set kind "SRAM output"
+        } elseif {"input" ni $directions} {
+            set kind "tie cell"
+        } else {
+            set kind "cell output"
+        }
+    } elseif {[llength [set port [get_ports -quiet $name]]] == 1} {
+        set pin [sta::get_port_pin $port]
+        set kind "input port"
+    } else {
+        error "report_parasitic_annotation lists $name, which is no pin or port"
+    }
+    set connected 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        $pins next
+        incr connected
+    }
+    $pins finish
+    if {$connected > 1} { return "routed net" }
+    return $kind
+}
+
+proc counted {count noun} { return "$count $noun[expr {$count == 1 ? {} : {s}}]" }
+
+set classes {}
+set routed {}
+foreach name [dict get $listed unannotated] {
+    set class [driver_class $name]
+    dict incr classes $class
+    if {$class eq "routed net"} { lappend routed $name }
+}
+set unloaded [lmap {class count} [lsort -stride 2 -index 1 -integer -decreasing $classes] {
+    if {$class eq "routed net"} continue
+    counted $count $class
+}]
+set annotation_text "Drivers without parasitics: $unannotated, "
+if {[llength $routed]} {
+    append annotation_text "[llength $routed] of them on a routed net, such as [lindex $routed 0]"
+} else {
+    append annotation_text "none of them on a routed net"
+}
+if {[llength $unloaded]} {
+    set last [lindex $unloaded end]
+    append annotation_text " ([join [lrange $unloaded 0 end-1] {, }][expr {[llength $unloaded] > 1 ? " and " : ""}]$last without a load)"
+}
+append annotation_text ". Drivers with partial parasitics: $partial."
+if {[llength $routed] || $partial} {
+    puts stderr "drivers of routed nets without full parasitics: [lrange [concat $routed [dict get $listed partial]] 0 9]"
+    error $annotation_text
+}
 
 # reference pins of the port delays, as the timer holds them
 write_sdc -no_timestamp -digits 4 [file rootname $report].sdc
@@ -268,8 +344,9 @@ set signed [expr {$signed * 1000.0}]
 set difference [expr {$worst - $signed}]
 set agreed [expr {abs($difference) <= [setting WORST_TOLERANCE_PS]}]
 set heading [list [title "Mode $mode, $corner" =] \
-    [format "Worst %s slack %.2f ps, against %.2f ps in sign-off (%s), a difference of %.2f ps. %d drivers have no parasitics." \
-        $check $worst $signed $figure $difference $unannotated]]
+    [format "Worst %s slack %.2f ps, against %.2f ps in sign-off (%s), a difference of %.2f ps." \
+        $check $worst $signed $figure $difference] \
+    $annotation_text]
 
 set output [open $report.new w]
 puts $output [join [concat $heading $sections] \n\n]\n
