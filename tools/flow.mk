@@ -79,19 +79,33 @@ flow-clean-final:
 # An ECO level has no placement stage of its own: its placed layout is its
 # final one with the signal wires left out.
 FLOW_PLACED_ODB := $(if $(CQE_ECO),$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/3_place.odb)
-FLOW_PLACED_WIRES := $(if $(CQE_ECO),foreach net [[ord::get_db_block] getNets] { if { [$$net getWire] ne \"NULL\" } { odb::dbWire_destroy [$$net getWire] } },)
+FLOW_PLACED_WIRES := $(if $(CQE_ECO),source $(abspath eco/no_wires.tcl),)
 
 $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def: $(FLOW_PLACED_ODB)
 	mkdir -p $(@D)
-	printf 'read_db %s\n%s\nwrite_def %s\n' $< "$(FLOW_PLACED_WIRES)" $@ > $(FLOW_WORK)/$(FLOW_VARIANT)/write_placed_def.tcl
+	printf 'read_db %s\n%s\nwrite_def %s\n' $< '$(FLOW_PLACED_WIRES)' $@ > $(FLOW_WORK)/$(FLOW_VARIANT)/write_placed_def.tcl
 	$(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_WORK)/$(FLOW_VARIANT)/write_placed_def.tcl \
 		> $(FLOW_WORK)/$(FLOW_VARIANT)/write_placed_def.log 2>&1
 
 .PHONY: flow-placed-def flow-check flow-picture
 flow-placed-def: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
 
-flow-check: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
-	FLOW_DEF=$< FLOW_CONFIG=$(abspath flow/config.mk) FLOW_PENDING=$(wildcard signoff/pending) \
+# An ECO level's check holds its scan enable nets to the released final
+# layout's loads: every pin of a net in the released final netlist but its
+# driver, for the nets that reach a scan enable pin.
+FLOW_SCAN_EN_START := $(if $(CQE_ECO),$(FLOW_WORK)/$(FLOW_VARIANT)/released_scan_enable_loads.txt)
+
+$(FLOW_WORK)/$(FLOW_VARIANT)/released_scan_enable_loads.txt: $(FLOW_WORK)/results/asap7/cqe/$(FLOW_START_VARIANT)/6_final.v
+	mkdir -p $(@D)
+	grep -o '\.[A-Za-z0-9_]*([^) ]*' $< | sed 's/^\.[A-Za-z0-9_]*(//' | sort | uniq -c \
+		| awk '{ print $$2, $$1 - 1 }' > $@.all
+	grep -o '\.SE([^) ]*' $< | sed 's/^\.SE(//' | sort -u > $@.enable
+	awk 'NR == FNR { enable[$$1] = 1; next } $$1 in enable' $@.enable $@.all > $@
+	rm -f $@.all $@.enable
+	test -s $@
+
+flow-check: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def $(FLOW_SCAN_EN_START)
+	FLOW_DEF=$< FLOW_SCAN_EN_START=$(FLOW_SCAN_EN_START) FLOW_CONFIG=$(abspath flow/config.mk) FLOW_PENDING=$(wildcard signoff/pending) \
 		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 flow-picture: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
