@@ -372,16 +372,24 @@ foreach name $eco_new_flops {
   set leaf [dict get $leaves $best]
   [$inst findITerm CLK] connect $leaf
   touch $leaf
+  # the scan enable net of this leaf's flops with the fewest pins, since the
+  # floorplan check holds every scan enable net to 64 loads
   set enable ""
   foreach iterm [$leaf getITerms] {
     set se [[$iterm getInst] findITerm SE]
-    if { $se ne "NULL" && [$se getNet] ne "NULL" && [$iterm getInst] ne $inst } {
-      set enable [$se getNet]
-      break
+    if { $se eq "NULL" || [$se getNet] eq "NULL" || [$iterm getInst] eq $inst } {
+      continue
+    }
+    set net [$se getNet]
+    if { $enable eq "" || [llength [$net getITerms]] < [llength [$enable getITerms]] } {
+      set enable $net
     }
   }
   if { $enable eq "" } {
     utl::error FLW 9112 "No scan enable on leaf $best."
+  }
+  if { [llength [$enable getITerms]] >= 64 } {
+    utl::error FLW 9117 "The scan enable nets of leaf $best have no room for $name."
   }
   [$inst findITerm SE] connect $enable
   touch $enable

@@ -662,7 +662,25 @@ if { [llength $lengths] == $chain_count } {
   }
 }
 
-# every scan enable pin behind scan_en, through a buffer tree
+# every scan enable pin behind scan_en, through a buffer tree, at most 64
+# loads a net. An ECO level has only its final layout, where the released
+# flow's repair has already joined scan enable nets beyond 64 loads, so each
+# of its nets is held to 64 or to the same net's loads in the released final
+# layout, whichever is more, which lets the ECO add no load to a wide net.
+set released_loads {}
+if { [info exists ::env(FLOW_SCAN_EN_START)] && $::env(FLOW_SCAN_EN_START) ne "" } {
+  set start [open $::env(FLOW_SCAN_EN_START)]
+  foreach line [split [read $start] \n] {
+    if { [llength $line] == 2 } {
+      dict set released_loads [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $start
+  if { [dict size $released_loads] == 0 } {
+    fail "no scan enable loads of the released final layout in $::env(FLOW_SCAN_EN_START)"
+  }
+}
+set over {}
 set reached 0
 set widest 0
 set queue [list [[$block findBTerm scan_en] getNet]]
@@ -687,13 +705,22 @@ while { [llength $queue] > 0 } {
       }
     }
     set widest [expr { max($widest, $fanout) }]
+    set bound 64
+    if { [dict exists $released_loads [$net getName]] } {
+      set bound [expr { max(64, [dict get $released_loads [$net getName]]) }]
+    }
+    if { $fanout > $bound } {
+      lappend over "[$net getName] ($fanout loads)"
+    }
   }
   set queue $next
 }
 if { $reached != $scan_flops } {
   fail "scan_en reaches $reached of $scan_flops scan enable pins"
-} elseif { $widest > 64 } {
-  fail "scan_en drives $widest pins from one net"
+} elseif { [llength $over] > 0 } {
+  fail "scan_en drives more than 64 pins from [llength $over] nets, such as [lindex $over 0]"
+} elseif { [dict size $released_loads] > 0 } {
+  pass "scan_en reaches all $reached scan enable pins, at most $widest loads a net, none over 64 or over its released load"
 } else {
   pass "scan_en reaches all $reached scan enable pins, at most $widest loads a net"
 }
