@@ -123,9 +123,20 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+# The target is one of the placed layout. An ECO level has only its final
+# layout, so the cells that the released flow added after placement (the
+# clock tree and the repair's buffers, the released final layout's cell area
+# less its placed one) are taken off again.
+set after_placement 0.0
+if { [info exists ::env(FLOW_CELLS_AFTER_PLACEMENT)] && $::env(FLOW_CELLS_AFTER_PLACEMENT) ne "" } {
+  set after_placement $::env(FLOW_CELLS_AFTER_PLACEMENT)
+}
+set utilization [expr { 100.0 * ($cell_area - $after_placement + $macro_area) / $core_area }]
 set report [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
+if { $after_placement != 0.0 } {
+  set report [format "%s, with the released layout's %.0f um2 of cells added after placement taken off" $report $after_placement]
+}
 if { abs($utilization - $utilization_target) > $utilization_tolerance } {
   fail "$report, target $utilization_target% within $utilization_tolerance points"
 } else {
