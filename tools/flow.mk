@@ -104,8 +104,30 @@ $(FLOW_WORK)/$(FLOW_VARIANT)/released_scan_enable_loads.txt: $(FLOW_WORK)/result
 	rm -f $@.all $@.enable
 	test -s $@
 
-flow-check: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def $(FLOW_SCAN_EN_START)
-	FLOW_DEF=$< FLOW_SCAN_EN_START=$(FLOW_SCAN_EN_START) FLOW_CONFIG=$(abspath flow/config.mk) FLOW_PENDING=$(wildcard signoff/pending) \
+# It also takes off the cell area that the released flow added after
+# placement, measured by the same check on the released placed and final
+# layouts, whose own verdicts are not used here.
+FLOW_CELLS_AFTER_PLACEMENT_FILE := $(if $(CQE_ECO),$(FLOW_WORK)/$(FLOW_VARIANT)/released_cells_after_placement.txt)
+
+$(FLOW_WORK)/$(FLOW_VARIANT)/released_cells_after_placement.txt: $(FLOW_WORK)/$(FLOW_START_VARIANT)/placed.def \
+		$(FLOW_WORK)/results/asap7/cqe/$(FLOW_START_VARIANT)/6_final.def
+	mkdir -p $(@D)
+	for def in $^; do \
+	  FLOW_DEF=$$def FLOW_CONFIG=$(abspath flow/config.mk) openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    scripts/check_floorplan.tcl 2>/dev/null | sed -n 's/.*utilization [0-9.]*% (cells \([0-9]*\) um2.*/\1/p'; \
+	done > $@.areas
+	test $$(wc -l < $@.areas) -eq 2
+	awk 'NR == 1 { placed = $$1 } NR == 2 { print $$1 - placed }' $@.areas > $@
+	rm -f $@.areas
+	test -s $@
+
+$(FLOW_WORK)/$(FLOW_START_VARIANT)/placed.def:
+	$(MAKE) --no-print-directory flow-placed-def CQE_ECO=
+
+flow-check: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def $(FLOW_SCAN_EN_START) $(FLOW_CELLS_AFTER_PLACEMENT_FILE)
+	FLOW_DEF=$< FLOW_SCAN_EN_START=$(FLOW_SCAN_EN_START) \
+		FLOW_CELLS_AFTER_PLACEMENT=$(if $(CQE_ECO),$$(cat $(FLOW_CELLS_AFTER_PLACEMENT_FILE))) \
+		FLOW_CONFIG=$(abspath flow/config.mk) FLOW_PENDING=$(wildcard signoff/pending) \
 		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 flow-picture: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
