@@ -44,14 +44,21 @@ scan-shift: $(CHECKS_DIR)/lvt_cells.v
 		--bench tb/scan_shift_tb.sv --work $(CHECKS_DIR)/scan --threads $(CHECKS_THREADS)
 
 # four-state run after reset, on the RTL and on a netlist
-XCHECK_NETLIST ?= $(SYNTH_DIR)/cqe.v
+XCHECK_NETLIST ?= $(if $(CQE_ECO),$(LAYOUT_NETLIST),$(SYNTH_DIR)/cqe.v)
+
+# An ECO level runs its patched bench, and the RTL again from three random
+# start states, where only the values of word 3 can show a missed reset.
+XCHECK_SETTINGS := CHECKS_THREADS=$(CHECKS_THREADS)$(if $(CQE_ECO), XCHECK_BENCH=build/$(CQE_ECO)/tb/cqe_xcheck_tb.sv)
 
 .PHONY: xcheck
-xcheck: $(XCHECK_NETLIST) $(CHECKS_DIR)/lvt_cells.v
-	CHECKS_THREADS=$(CHECKS_THREADS) tools/xcheck.sh rtl $(CHECKS_DIR)/xcheck \
+xcheck: $(XCHECK_NETLIST) $(CHECKS_DIR)/lvt_cells.v $(if $(CQE_ECO),eco-copy)
+	$(XCHECK_SETTINGS) tools/xcheck.sh rtl $(CHECKS_DIR)/xcheck \
 		$(SYNTH_RTL) sim/ICGx1_ASAP7_75t_R.v $(CHECKS_MACRO_MODELS)
-	CHECKS_THREADS=$(CHECKS_THREADS) tools/xcheck.sh netlist $(CHECKS_DIR)/xcheck \
+	$(XCHECK_SETTINGS) tools/xcheck.sh netlist $(CHECKS_DIR)/xcheck \
 		$(CHECKS_NETLIST_MODELS) $(XCHECK_NETLIST)
+	$(if $(CQE_ECO),for seed in 3 4 5; do $(XCHECK_SETTINGS) tools/xcheck.sh rtl_random$$seed $(CHECKS_DIR)/xcheck \
+		--two-state=random:$$seed --two-state-module cqe $(SYNTH_RTL) sim/ICGx1_ASAP7_75t_R.v \
+		$(CHECKS_MACRO_MODELS) || exit 1; done)
 
 # worst paths of the signed-off layout, one timer session a mode and corner
 WORST_DIR := build/worst-paths/$(CQE_LEVEL)
@@ -107,10 +114,11 @@ $(WORST_DIR)/%.rpt: scripts/worst_paths.tcl $(WORST_NETLIST) $(WORST_SIGNOFF_JSO
 worst-paths: $(addprefix $(WORST_DIR)/,$(addsuffix .rpt,$(WORST_SESSIONS)))
 	cat $^ > $(WORST_DIR)/tables.rst
 	grep -h '^Worst .* slack' $^
+	grep -h '^Drivers without parasitics' $^
 
 # every gated clock rises only with its source clock, on the RTL in three bench runs
 GATE_EDGE_RUNS := workload core_reset limits
 
 .PHONY: gate-edge
-gate-edge:
+gate-edge: $(if $(CQE_ECO),eco-copy)
 	CHECKS_THREADS=$(CHECKS_THREADS) bash tools/gate_edge.sh $(CHECKS_DIR)/gate_edge $(GATE_EDGE_RUNS)

@@ -121,8 +121,10 @@ $(FLOW_WORK)/$(FLOW_VARIANT)/released_cells_after_placement.txt: $(FLOW_WORK)/$(
 	rm -f $@.areas
 	test -s $@
 
+ifneq ($(CQE_ECO),)
 $(FLOW_WORK)/$(FLOW_START_VARIANT)/placed.def:
 	$(MAKE) --no-print-directory flow-placed-def CQE_ECO=
+endif
 
 flow-check: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def $(FLOW_SCAN_EN_START) $(FLOW_CELLS_AFTER_PLACEMENT_FILE)
 	FLOW_DEF=$< FLOW_SCAN_EN_START=$(FLOW_SCAN_EN_START) \

@@ -6,6 +6,12 @@ work=$1
 shift
 mkdir -p "$work"
 threads=${CHECKS_THREADS:-2}
+
+# an ECO level's runs use its patched copy of the bench and the RTL
+if [ -n "${CQE_ECO:-}" ]; then
+  work=$(cd "$work" && pwd)
+  cd "build/$CQE_ECO" || exit 1
+fi
 failures=0
 
 for run in "$@"; do

@@ -7,6 +7,22 @@ cd "$root"
 runs="workload short_rows model order window core_reset link_reset both_resets malformed limits next_pass held_results"
 period=${CQE_CORE_PERIOD_NS:-0.952}
 build=build/bench/${CQE_GRADE:-base}
+all_runs="all twelve"
+
+# An ECO level's bench runs in its patched copy, which make writes into
+# build/ECO, with the runs that the ECO adds.
+eco=${CQE_ECO:-}
+if [ -n "$eco" ]; then
+  if [ ! -f "build/$eco/copy.done" ]; then
+    echo "build/$eco is missing: run make eco-copy CQE_ECO=$eco"
+    exit 1
+  fi
+  runs="$runs first_status discard_zero status_behind_result status_after_point retry_after_reset"
+  runs="$runs malformed_point status_codes merged_resets point_wrap"
+  build=$root/build/bench/${CQE_GRADE:-base}_$eco
+  all_runs="all $(echo $runs | wc -w)"
+  cd "build/$eco"
+fi
 logs=$build/logs
 verilator_dir=$build/verilator
 mkdir -p "$logs" "$verilator_dir"
@@ -97,7 +113,7 @@ for run in $runs; do
   status=$?
   report verilator "$run" "$log" "$status" "$(elapsed "$start")"
 done
-printf '%-10s %-24s      %6.1f s\n' verilator "all twelve" "$(elapsed "$total_start")"
+printf '%-10s %-24s      %6.1f s\n' verilator "$all_runs" "$(elapsed "$total_start")"
 
 for fill in 1 2; do
   log=$logs/verilator_both_resets_fill$fill.log

@@ -5,12 +5,13 @@ name=$1
 work=$2
 shift 2
 threads=${CHECKS_THREADS:-2}
+bench=${XCHECK_BENCH:-tb/cqe_xcheck_tb.sv}
 mkdir -p "$work"
 
 # Registers and memories start unknown, since the simulator runs in four
 # states by default. Cell models run without their specify blocks.
 command=(poppy sim --timescale 1ns/1ps -nospecify --seed 1 --threads "$threads" --build-threads "$threads"
-  "$@" tb/cqe_xcheck_tb.sv --top cqe_xcheck_tb)
+  "$@" "$bench" --top cqe_xcheck_tb)
 echo "${command[*]}" > "$work/$name.cmd"
 
 start=$SECONDS
