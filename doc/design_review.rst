@@ -134,7 +134,7 @@ The last column names the testbench run (``+test=NAME``) or other check that cov
      - Pass k = 5 raises BAD_HEADER, and the beat waits in the outbound FIFO without credits. ``core_rst_n`` alone follows, the same pass is retried and raises STRAY. Both status beats carry P = 1 and k = 5, and nothing shows that the first belongs to the aborted pass. Successive folds evaluate the same points, so k never names a pass.
      - high
      - Word 3 carries N, the count of POINT headers taken since the decoder resynchronized (modulo 2^16, bits 23:8), beside P and k, captured with the status. DISCARD_RESET is sent after every reset, with a count of 0 allowed.
-     - ``status_behind_result``, ``retried_pass``, the model's tests of N across 2^16
+     - ``status_behind_result``, ``retry_after_reset``, the model's tests of N across 2^16, ``point_wrap``
    * - E2
      - A new capture flop hung on the nearest leaf lands on ``config_clk``, whose gate never opens with a status, so it never loads and equivalence fails while the scan shift passes. On a ``fab_clk`` leaf it becomes an unsynchronized crossing, and stitched after an inbound FIFO flop its scan input is an unbounded ``fab_clk`` path in ``func``.
      - medium
@@ -164,7 +164,7 @@ The last column names the testbench run (``+test=NAME``) or other check that cov
      - After 65,536 POINT headers without a reset N is 0 with P = 1, against "N restarts at 0 only after such a beat", and "k of the N-th POINT header" names no header. The known-answer cases are far too short to reach the wrap.
      - low
      - k is the point number of the last POINT taken, and the interface states that N wraps to 0 with P = 1. The wrap is covered by the model's tests, and by a bench run where it fits.
-     - the model's tests of the wrap
+     - the model's tests of the wrap, ``point_wrap``
    * - E8
      - Ordering the 41 new flops by position alone interleaves four leaves in one 26 by 11 um area, so the run can cross leaves up to 42 times. In the released chains 34% of links between leaves needed a hold buffer, against 0.4% inside a leaf.
      - low

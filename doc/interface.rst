@@ -460,7 +460,7 @@ Requests that meet
    * - a status caused by the beat that follows a POINT header, in the next cycle (ECO levels)
      - Word 3 carries the new pass: N counts that POINT, P = 1 and k is its point number.
    * - a malformed POINT header, such as k = 9 with a length of 1 (ECO levels)
-     - The header is not taken, so BAD_HEADER carries N, P and k of the last POINT taken, and word 2 carries the malformed header with its k. The host places the refusal by N and by its own stream order.
+     - The header is not taken, so BAD_HEADER carries N, P and k of the last POINT taken. Word 2 carries the malformed header's bits 254:224 (type and length), so its k appears in no word. The host places the refusal by N and by its own stream order.
    * - a pass retried after ``core_rst_n`` alone with an older status beat still in the outbound FIFO (ECO levels)
      - The older beat leaves first with its N of before the reset, then DISCARD_RESET, then the retried pass's status beats with N counted from 0 again.
 

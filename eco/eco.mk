@@ -8,6 +8,9 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/files.f model/*.py sim/*.v 
 ECO_PATCHES := $(sort $(wildcard $(ECO_SET)/*.patch))
 ECO_CASES := $(sort $(wildcard $(ECO_SET)/cases/*.hex))
 
+# A stamp takes the variables of the target that asks for it, so this one
+# names its tools as empty, or synthesis's stamp would lend it its own.
+$(ECO_COPY)/copy.sha: STAMP_TOOLS =
 $(ECO_COPY)/copy.sha: STAMP_INPUTS = $(ECO_SOURCES) $(ECO_PATCHES) $(ECO_CASES)
 
 $(ECO_COPY)/copy.done: $(ECO_COPY)/copy.sha
@@ -57,6 +60,7 @@ ECO_HOLD_MARGIN_PS := 0
 eco-start:
 	$(MAKE) --no-print-directory synth flow-final CQE_ECO=
 
+$(FLOW_RESULTS)/eco.sha: STAMP_TOOLS =
 $(FLOW_RESULTS)/eco.sha: STAMP_INPUTS = eco/eco.mk eco/netlist_patch.py eco/eco_stage.tcl eco/eco_timing.tcl eco/check_new_flops.py \
 	$(ECO_START)/6_final.odb $(ECO_START)/6_final.v $(ECO_START)/6_final.spef $(ECO_START_REPORTS)/scan_order.csv \
 	$(SYNTH_DIR)/cqe.v $(FLOW_SDC) constraints/common.tcl $(FLOW_HOME)/platforms/asap7/config.mk

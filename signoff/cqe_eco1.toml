@@ -186,3 +186,16 @@ build = "sed -i 's/get_ports {in_credit}/get_ports {in_credits}/' build/handoff/
 command = "make CQE_ECO=eco1 handoff-sdc-check HANDOFF_MODES=func HANDOFF_CORNERS=slow"
 says = "HANDOFF SDC CHECK FAILED"
 needs = ["build/handoff/cqe_eco1/cqe_func_slow.sdc", "build/handoff/cqe_eco1/cqe.v", "build/handoff/cqe_eco1/cqe_slow.spef", "build/flow/$variant/handoff/func_slow.slacks"]
+
+[[fault]]
+name = "credit_reset"
+patch = "tests/faults/credit_reset.patch"
+command = "make CQE_ECO=eco1 -o build/flow/results/asap7/cqe/$variant/6_final.v xcheck CHECKS_THREADS=1"
+says = "unknown control samples"
+needs = ["build/flow/results/asap7/cqe/$variant/6_final.v"]
+
+[[fault]]
+name = "eco_case_value"
+patch = "tests/faults/eco_case_value.patch"
+command = "make CQE_ECO=eco1 eco-model"
+says = "case check: window_out.hex differs"
