@@ -48,7 +48,12 @@ ECO_STATUS_PATTERN := u_decoder.stat_*
 # buffer of their own. A third of the period covers the loss that the first
 # edit without it showed (182 ps to 21 ps on one decoder path).
 ECO_ISOLATE_SLACK_PS := 320
-ECO_ISOLATE_BUFFER := BUFx2_ASAP7_75t_R
+ECO_ISOLATE_BUFFER := BUFx4_ASAP7_75t_R
+
+# New loads go behind such a buffer also where they are three or more: ten
+# new loads on one released buffer of ample slack gave a 427 ps edge at SS
+# against the 320 ps limit, and the repair may not size a released cell.
+ECO_ISOLATE_LOADS := 3
 
 # Repair targets of the new paths, in ps. Hold repair buffers a failing end
 # whatever holds its net, so its margin is 0: with the released flow's 10 ps
@@ -76,7 +81,7 @@ $(FLOW_RESULTS)/eco.done: $(FLOW_RESULTS)/eco.sha
 		ECO_EDIT_TCL=$(FLOW_RESULTS)/eco_edit.tcl ECO_SCAN_ORDER=$(ECO_START_REPORTS)/scan_order.csv \
 		ECO_SCAN_CHAINS=$(ECO_START_REPORTS)/scan_chains.csv ECO_STATUS_PATTERN='$(ECO_STATUS_PATTERN)' \
 		ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) ECO_ISOLATE_SLACK_PS=$(ECO_ISOLATE_SLACK_PS) \
-		ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER) ECO_PREFIX=$(CQE_ECO) \
+		ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER) ECO_ISOLATE_LOADS=$(ECO_ISOLATE_LOADS) ECO_PREFIX=$(CQE_ECO) \
 		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) CQE_SDC_FILE=$(abspath $(FLOW_SDC)) > /dev/null
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	cp $(ECO_START)/6_final.sdc $(FLOW_RESULTS)/6_1_fill.sdc

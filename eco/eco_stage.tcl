@@ -66,8 +66,9 @@ figure hold_before_ps [format %.1f [expr { [sta::worst_slack_cmd min] * 1e12 }]]
 source [setting ECO_EDIT_TCL]
 
 # Released nets that the edit loads, with their setup slack before it. Where
-# that slack is short, the new loads hang behind a buffer of their own, so
-# that no released path slows by their pins and wires.
+# that slack is short, or the edit adds several loads, the new loads hang
+# behind a buffer of their own, so that no released path slows and no
+# released driver, which the repair may not size, drives a slow edge.
 set new_net_names {}
 foreach name $eco_new_nets {
   dict set new_net_names $name 1
@@ -102,7 +103,7 @@ foreach net_name [dict keys $loaded] {
     utl::error FLW 9116 "No timing pin for the driver of $net_name."
   }
   set slack [get_property $pin slack_max]
-  if { $slack < $isolate_below } {
+  if { $slack < $isolate_below || [llength [dict get $loaded $net_name]] >= [setting ECO_ISOLATE_LOADS] } {
     dict set isolated $net_name $slack
   }
 }
@@ -619,6 +620,13 @@ foreach name [dict keys $taken] {
   odb::dbInst_destroy [$block findInst $name]
 }
 
+# places of the released cells, which no step may change
+set start_places {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $new_names [$inst getName]] && ![is_fill $inst] } {
+    dict set start_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
   if { [dict exists $new_names [$inst getName]] } {
@@ -704,6 +712,22 @@ foreach inst [$block getInsts] {
   }
 }
 figure repair_cells_added $repaired
+# The repair of slew and capacitance may shift a released cell beside a new
+# buffer. Each goes back to its released place, and only new cells are
+# legalized around it.
+set put_back 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_places $name] } {
+    continue
+  }
+  lassign [dict get $start_places $name] location master_name
+  if { [$inst getLocation] ne $location } {
+    $inst setLocation {*}$location
+    incr put_back
+  }
+}
+figure released_cells_put_back $put_back
 set held {}
 foreach inst [$block getInsts] {
   if { ![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
@@ -726,6 +750,30 @@ foreach inst $new_insts {
   set box [$inst getBBox]
   lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_places $name]
+       && [dict get $start_places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    lappend moved "$name [dict get $start_places $name] -> [$inst getLocation] [[$inst getMaster] getName]"
+  }
+}
+figure released_cells_moved_or_resized [llength $moved]
+if { [llength $moved] > 0 } {
+  utl::error FLW 9118 "[llength $moved] released cells moved or changed size, such as [lindex $moved 0]."
+}
+
+# every placed cell, by row and stretch of 5 um, for the fill to put back
+set occupied {}
+foreach inst [$block getInsts] {
+  if { [is_fill $inst] || [[$inst getMaster] getType] eq "BLOCK" } {
+    continue
+  }
+  set box [$inst getBBox]
+  for { set bin [expr { [$box xMin] / 5000 }] } { $bin <= [$box xMax] / 5000 } { incr bin } {
+    dict lappend occupied "[$box yMin],$bin" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set restored 0
 set displaced {}
 foreach name [lsort [dict keys $taken]] {
@@ -734,10 +782,15 @@ foreach name [lsort [dict keys $taken]] {
   lassign $location x y
   set box [list $x $y [expr { $x + [$master getWidth] }] [expr { $y + [$master getHeight] }]]
   set covered 0
-  foreach new_box $new_boxes {
-    if { [overlaps $box $new_box] } {
-      set covered 1
-      break
+  for { set bin [expr { $x / 5000 }] } { $bin <= ($x + [$master getWidth]) / 5000 && !$covered } { incr bin } {
+    if { ![dict exists $occupied "$y,$bin"] } {
+      continue
+    }
+    foreach other [dict get $occupied "$y,$bin"] {
+      if { [overlaps $box $other] } {
+        set covered 1
+        break
+      }
     }
   }
   if { $covered } {
