@@ -128,11 +128,12 @@ signoff-clear:
 	python3 -c "$$SIGNOFF_LEFTOVERS" $(addprefix build/signoff/,$(SIGNOFF_LEVELS))
 	rm -rf $(addprefix build/signoff/,$(SIGNOFF_LEVELS))
 
-# ECO levels also check the new flops' clock, gate and chain place
+# ECO levels also check the new flops' clock, gate and chain place, and
+# write the frozen table that their sign-off compares with the committed one
 .PHONY: signoff-checks
 signoff-checks:
 	status=0; \
-	for step in $(SIGNOFF_CHECKS) $(if $(CQE_ECO),eco-flop-check); do \
+	for step in $(SIGNOFF_CHECKS) $(if $(CQE_ECO),eco-flop-check eco-frozen); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step of $(CQE_LEVEL) failed"; status=1; }; \
 	done; \
 	exit $$status

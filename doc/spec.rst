@@ -655,12 +655,12 @@ The decoder gains a pass counter and a capture of it beside the status register.
 
 A status is emitted in the cycle in which the beat that causes it is at the decoder's action stage, and no POINT header can be taken between that beat and the emit, because the decoder does not move on while a status waits for the status register. The registers above therefore hold the counts of the causing beat, also when a status is emitted in the cycle after a POINT is taken, since the capture adds the pending pass start. The counter runs one cycle behind the take because the take settles late in the cycle: the first layout of a counter enabled by the take itself missed setup at 0.833 ns by 68 ps, on the increment behind the take. The 41 registers replace nothing. Word 3 of the status data becomes {1, 7'd0, ``stat_pass``, ``stat_seen``, ``stat_point``}, so the outbound arbiter selects 24 more bits between the result and the status, where release 1.1 had a constant 0. The decoder's resynchronization emits DISCARD_RESET at the first header with S whatever the discard count, which changes only the emit condition of that branch.
 
-The change takes 41 scan flops, about 60 cells for the counter, its increment and its clear, about 55 for the capture and the mask (each enabled register takes a select gate on its input and an inverter on its output, as the released status registers do), 24 for the wider select and a few for the emit condition: about 185 standard cells, with hold and repair buffers on top. The ECO stage takes this from the patched netlist and reuses every net of the released database that already computes a needed function, so the emit condition and the POINT take are not duplicated.
+The change takes 41 scan flops, about 60 cells for the counter, its increment and its clear, about 55 for the capture and the mask (each enabled register takes a select gate on its input and an inverter on its output, as the released status registers do), 24 for the wider select and a few for the emit condition: about 185 standard cells, with hold and repair buffers on top. The ECO stage takes this from the patched netlist and reuses every net of the released database that already computes a needed function, so the emit condition and the POINT take are not duplicated. It measured 296 new cells for ``cqe_eco1`` and 270 for ``cqe_fast_eco1``, 41 flops among them, and 101 and 98 released gates removed (run 015): the new emit condition changes the capture of every status register bit, and where a released capture gate cannot be rewired in place the edit replaces it.
 
 Clocks and chains
 -----------------
 
-Every new register is a scan flop (``SDFHx1``, RVT or LVT) on an ungated ``core_clk`` leaf net of the clock tree that already clocks one of the status register's flops (``stat_valid``, ``stat_code``, ``stat_count``, ``stat_header``). A flop on a gated leaf, such as the configuration registers' ``config_clk``, would never load, since its gate does not open with a status, and one on a ``fab_clk`` leaf would be an unsynchronized crossing. The leaf nets and their buffers stay in place, and each takes at most 12 new sinks, so that its slew and skew move little. The new flops form one run in a chain among 4 to 15, between two neighbouring flops of that chain that are both on ungated ``core_clk`` leaves, chosen as the pair nearest to the new flops. The run is ordered by leaf, and by position from the first neighbour on inside each leaf, as the released chains are, because a shift path between two leaves needs a hold buffer far more often than one inside a leaf (a third of the released chains' links between leaves against 0.4% inside one). That chain grows from 1,345 to 1,386 flops, a balance of 0.970 against the 10% target. No new flop may stand next to a ``fab_clk`` flop or the lockup latch, so that no shift path crosses clocks and no scan input of a new flop is a ``fab_clk`` path in ``func``. The ECO stage checks each new flop's clock net, the absence of a gate between it and ``core_clk``, and its two chain neighbours, and stops on any other.
+Every new register is a scan flop (``SDFHx1``, RVT or LVT) on an ungated ``core_clk`` leaf net of the clock tree that already clocks one of the status register's flops (``stat_valid``, ``stat_code``, ``stat_count``, ``stat_header``). A flop on a gated leaf, such as the configuration registers' ``config_clk``, would never load, since its gate does not open with a status, and one on a ``fab_clk`` leaf would be an unsynchronized crossing. The leaf nets and their buffers stay in place, and each takes at most 12 new sinks, so that its slew and skew move little. The new flops form one run in a chain among 4 to 15, between two neighbouring flops of that chain that are both on ungated ``core_clk`` leaves, chosen as the pair nearest to the new flops. The ECO stage chose chain 12 for ``cqe_eco1`` and chain 10 for ``cqe_fast_eco1``, each with four leaves of 12, 12, 12 and 5 new sinks. The run is ordered by leaf, and by position from the first neighbour on inside each leaf, as the released chains are, because a shift path between two leaves needs a hold buffer far more often than one inside a leaf (a third of the released chains' links between leaves against 0.4% inside one). That chain grows from 1,345 to 1,386 flops, a balance of 0.970 against the 10% target. No new flop may stand next to a ``fab_clk`` flop or the lockup latch, so that no shift path crosses clocks and no scan input of a new flop is a ``fab_clk`` path in ``func``. The ECO stage checks each new flop's clock net, the absence of a gate between it and ``core_clk``, and its two chain neighbours, and stops on any other.
 
 Timing
 ------
@@ -687,7 +687,7 @@ The new paths are one register stage long and have released twins at the same pl
      - any shift path of a chain
      - hold repaired at FF in ``shift``
 
-The twins' slack at SS and FF in both levels, and the new paths' slack after the ECO, are in the runs of the ECO stage. Repair after the edit is limited to the new cells and the nets that they touch, so a released path changes only through a new load on its net. That load is kept off every released net whose setup slack is below 320 ps, a third of the period: its new loads hang behind a buffer of their own (``BUFx2_ASAP7_75t_R``), placed with the new cells. The first edit without these buffers loaded the decoder's state register and the take logic with the new cone's pins and wires, and a released path from the state register to the lane open flags fell from 182 ps to 21 ps at 0.952 ns. Hold at FF in both modes must stay at or above zero on both levels, and ``cqe_fast`` starts from +6.5 ps.
+The new paths' slack after the ECO is in run 015. In the ECO stage's own extraction the worst new path has +24.3 ps of setup at SS in ``cqe_eco1`` (a capture of ``stat_header`` behind the new emit condition) and +43.8 ps in ``cqe_fast_eco1`` (the capture of the pass count), and the worst new hold path at FF, a shift path between two new flops, +18.4 ps and +21.2 ps. The sign-off figures of both ECO levels are in run 016. Repair after the edit is limited to the new cells and the nets that they touch, so a released path changes only through a new load on its net. That load is kept off every released net whose setup slack is below 320 ps, a third of the period: its new loads hang behind a buffer of their own (``BUFx2_ASAP7_75t_R``), placed with the new cells. The first edit without these buffers loaded the decoder's state register and the take logic with the new cone's pins and wires, and a released path from the state register to the lane open flags fell from 182 ps to 21 ps at 0.952 ns. Hold at FF in both modes must stay at or above zero on both levels, and ``cqe_fast`` starts from +6.5 ps.
 
 Frozen layout
 -------------

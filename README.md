@@ -1,6 +1,6 @@
 # Flathead-CQE
 
-Flathead-CQE is the constraint and quotient evaluator of a folding-scheme proof accelerator. For each point of the scheme's extended domain it evaluates a customizable constraint system over the 31-bit Mersenne prime field: sparse matrix-witness products in four lanes, their Hadamard products per multiset, a challenge-weighted sum in the degree-4 extension, and a multiply by the inverse of the vanishing polynomial. It is one flat block, `cqe`, in ASAP7 with RVT and LVT cells only, with a 1.1 GHz fabric clock for its two credit links and 25 SRAM macros. It comes in two levels built from the same RTL and scripts: `cqe`, with a 1.05 GHz core clock, and the speed grade `cqe_fast`, with a 1.2 GHz core clock in the same outline and pin order.
+Flathead-CQE is the constraint and quotient evaluator of a folding-scheme proof accelerator. For each point of the scheme's extended domain it evaluates a customizable constraint system over the 31-bit Mersenne prime field: sparse matrix-witness products in four lanes, their Hadamard products per multiset, a challenge-weighted sum in the degree-4 extension, and a multiply by the inverse of the vanishing polynomial. It is one flat block, `cqe`, in ASAP7 with RVT and LVT cells only, with a 1.1 GHz fabric clock for its two credit links and 25 SRAM macros. It comes in two levels built from the same RTL and scripts: `cqe`, with a 1.05 GHz core clock, and the speed grade `cqe_fast`, with a 1.2 GHz core clock in the same outline and pin order. Release 1.2 adds the ECO levels `cqe_eco1` and `cqe_fast_eco1`, made by a functional ECO on the routed databases of those two: status beats carry a pass number, and every reset is marked in the outbound stream.
 
 ![Routed layout of cqe_fast](doc/layout.png)
 
@@ -65,9 +65,11 @@ make gate-edge                  # bench runs with a check that every gated clock
 make worst-paths                # worst paths of the level's last whole sign-off run
 make bench                      # the twelve testbench runs in both simulators
 make model                      # the reference model's cases against the committed ones
+make eco-final CQE_ECO=eco1     # the ECO stage on the released routed database of the grade
+make eco-model CQE_ECO=eco1     # the patched model's tests and the ECO's cases against it
 ```
 
-Each target builds the level `cqe` by default and the level `cqe_fast` with `CQE_GRADE=fast` (for example `make handoff CQE_GRADE=fast`). `make ci` is the test command that CI runs. It ends with a line that counts the passed and failed steps.
+Each target builds the level `cqe` by default, the level `cqe_fast` with `CQE_GRADE=fast`, and the ECO levels `cqe_eco1` and `cqe_fast_eco1` with `CQE_ECO=eco1` added (for example `make handoff CQE_ECO=eco1 CQE_GRADE=fast`). An ECO level is built from its released level's routed database, which make rebuilds first, and from the patch set in `eco/eco1/`, which make applies to a copy in `build/eco1/`. `make ci` is the test command that CI runs. It runs the levels in two pipelines side by side, `cqe` then `cqe_eco1` and `cqe_fast` then `cqe_fast_eco1`, and runs the mutants and coverage once for each RTL and bench, on `cqe` and on `cqe_eco1`, since `cqe_fast` shares both with `cqe` and `cqe_fast_eco1` with `cqe_eco1`. It ends with a line that counts the passed and failed steps.
 
 The project needs the installed EDA tools listed with their versions in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and is rebuilt from the committed files. A stage is redone when the content of its inputs changes.
 
@@ -82,9 +84,10 @@ The project needs the installed EDA tools listed with their versions in `tools/R
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and view scripts |
 | `tools/` | tool-specific scripts and make includes |
 | `scripts/` | own checks: threshold mix, floorplan and scan targets, hand-off constraints, CI steps, layout picture |
-| `signoff/` | sign-off configurations of both levels, locked limits and the pending list |
-| `designs/` | the design file of `cqe_fast` (that of `cqe` is `design.json`) |
-| `views/` | the committed hand-off views of each level (LEF abstract, pin order, Liberty at SS, TT and FF), written by `make views` |
+| `signoff/` | sign-off configurations of the four levels, the ECO levels' frozen tables, locked limits and the pending list |
+| `designs/` | the design files of `cqe_fast` and of the ECO levels (that of `cqe` is `design.json`) |
+| `eco/` | the ECO stage (netlist edit, layout stage, checks of the new flops, frozen table) and the patch set of ECO 1 in `eco/eco1/` (RTL, model, testbench, known-answer cases) |
+| `views/` | the committed hand-off views of each level (LEF abstract, pin order, Liberty at SS, TT and FF), written by `make views`; the ECO levels keep their Liberty views there, and their abstract and pin order are release 1.1's |
 | `tests/` | the model's known-answer cases and the planted faults of the own checks |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and the records of the runs that decided something |
