@@ -154,14 +154,14 @@ name = "north_pin"
 build = "make CQE_ECO=eco1 CQE_GRADE=fast flow-placed-def FLOW_VARIANT=$variant FLOW_THREADS=1 && python3 tests/faults/north_pin.py build/flow/$variant/placed.def"
 command = "make CQE_ECO=eco1 CQE_GRADE=fast flow-check FLOW_VARIANT=$variant FLOW_THREADS=1"
 says = "is not on the south edge"
-needs = ["build/flow/results/asap7/cqe/$variant/6_final.odb", "build/flow/$variant/placed.def"]
+needs = ["build/flow/results/asap7/cqe/$variant/6_final.odb", "build/flow/$variant/placed.def", "build/flow/results/asap7/cqe/fast/6_final.v", "build/flow/results/asap7/cqe/fast/6_final.def", "build/flow/fast/placed.def"]
 
 [[fault]]
 name = "moved_pin"
 build = "make CQE_ECO=eco1 CQE_GRADE=fast flow-placed-def FLOW_VARIANT=$variant FLOW_THREADS=1 && python3 tests/faults/moved_pin.py build/flow/$variant/placed.def"
 command = "make CQE_ECO=eco1 CQE_GRADE=fast flow-check FLOW_VARIANT=$variant FLOW_THREADS=1"
 says = "where the abstract has"
-needs = ["build/flow/results/asap7/cqe/$variant/6_final.odb", "build/flow/$variant/placed.def"]
+needs = ["build/flow/results/asap7/cqe/$variant/6_final.odb", "build/flow/$variant/placed.def", "build/flow/results/asap7/cqe/fast/6_final.v", "build/flow/results/asap7/cqe/fast/6_final.def", "build/flow/fast/placed.def"]
 
 [[fault]]
 name = "unmatched_exception"
