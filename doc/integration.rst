@@ -133,6 +133,20 @@ In scan shift (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 10 ns (100
 
 There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,345 or 1,346 flops each. Chains 0 to 2 hold ``fab_clk`` flops, and chains 4 to 15 hold ``core_clk`` flops. Chain 3 starts with ``fab_clk`` flops, passes one lockup latch on ``fab_clk`` (open while that clock is low) and ends with ``core_clk`` flops. ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[2]`` are timed on ``fab_clk``, and the other scan ports on ``core_clk``. The scan ports have 3 ns budgets in shift mode. The synchronizer stages are on no chain. ASAP7's scan flop has an inverting output, so each chain inverts its data once for every flop in it. The latch neither inverts nor adds a cycle. With ``scan_mode`` = 1 the reset ports drive the internal resets directly. In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 
+Release 1.2: functional ECO 1
+==============================
+
+Release 1.2 is the two ECO levels ``cqe_eco1`` and ``cqe_fast_eco1``, built by an ECO on the routed databases of ``cqe`` and ``cqe_fast``. They replace those levels at the chip top one for one. ``make handoff CQE_ECO=eco1`` builds the set of ``cqe_eco1`` into ``build/handoff/cqe_eco1``, and ``make handoff CQE_ECO=eco1 CQE_GRADE=fast`` that of ``cqe_fast_eco1``. Each set holds the same files as a released level's, and three more: ``liberty_changes_slow.txt``, ``liberty_changes_typ.txt`` and ``liberty_changes_fast.txt``, which list every arc of the timing views that moved by more than 1 ps against release 1.1's view of the same level, and ``change_list.rst``, which lists the cells added and removed, the nets rerouted and the new length and scan order of the changed chain.
+
+Nothing changes at the pins or the outline. The die, the pins, the pin order and the LEF abstract of both ECO levels equal release 1.1's byte for byte, and the floorplan check holds them to ``views/cqe``. The supply grid on M8 and M9 is untouched, and no released cell moved.
+
+What changes for the chip top:
+
+- Function. Word 3 of every status beat carries the pass number N, the flag P and the point number k, and DISCARD_RESET is sent after every reset, as the Flathead-CQE interface gives them. Result beats are unchanged. Host software that compared word 3 of a status beat with 0x80000000, or that took a DISCARD_RESET with a count of 0 for an error, must change.
+- Scan. The 41 new flops are one run in one ``core_clk`` chain, which grows from 1,345 to 1,386 flops: chain 12 in ``cqe_eco1`` and chain 10 in ``cqe_fast_eco1``, between the flops that the change list names. Every other chain and the order of every released flop are unchanged. The test patterns of the changed chain must be generated again from the new scan order in ``scan_order.csv``.
+- Timing views. Of the 2,284 arcs of each corner, ``cqe_eco1`` moves 7 at SS by more than 1 ps and none at TT or FF: the minimum period of ``core_clk`` by +20.2 ps, since a new capture path now sets it, the clock-to-output of ``scan_out[10]`` by about 1.2 ps and the minimum pulse width by 1.1 ps. ``cqe_fast_eco1`` moves 9 arcs at SS, 8 at TT and 8 at FF, all on the scan inputs ``scan_in[8]`` and ``scan_in[9]`` (setup up to +4.2 ps, hold down to -3.8 ps at SS), whose first flops sit on leaves that gained new sinks, and the minimum pulse width by 1.0 ps. No functional port's arc moves by 1 ps. The lists are in each set's ``liberty_changes_*.txt`` (recorded run 016).
+- Netlist, DEF, GDS and SPEF are those of the ECO levels. The standalone constraints keep their form, with the port budgets of the ECO layout's clock arrivals.
+
 Known limits
 ============
 

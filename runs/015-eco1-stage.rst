@@ -75,3 +75,5 @@ On ``cqe_eco1`` the worst setup path of the block is now a new one, a capture of
 The flow's hold figure at FF is a few ps below the sign-off's (run 012 signed ``cqe_fast`` off at +6.5 ps where the flow read +3.2 ps), and the 0.1 ps that ``cqe_fast`` loses is on the same end before and after: the scan input of the first flop of chain 11 from ``scan_in[11]``, which the ECO does not touch. Its port budget counts from the mean clock arrival, which the 41 new sinks move.
 
 Not done or not checked here: the sign-off of these layouts (run 016), and a layout of the ECO from its own placement, which would not keep the released one.
+
+After these figures the stage changed once more (commit 9eb1885), when the first recorded sign-off of ``cqe_eco1`` found 23 pins over the slew limit behind ten new loads on one released buffer: new loads also go behind a buffer where they are three or more, and the two released cells that the slew repair had shifted go back to their places. The figures of the stage as released are those of run 016.

@@ -21,3 +21,9 @@ cqe,012-recorded,4757a01,sign-off (whole),41.0,,0,9.2,0,0,15085,66.9,runs/012-re
 cqe_fast,012-recorded,4757a01,sign-off (whole),23.5,,0,6.5,0,0,15215,67.2,runs/012-recorded-signoff.rst
 cqe,014-release,9a16f35,sign-off (release),41.0,,0,9.2,0,0,15085,66.9,runs/014-release-1.1.rst
 cqe_fast,014-release,9a16f35,sign-off (release),23.5,,0,6.5,0,0,15215,67.2,runs/014-release-1.1.rst
+cqe_eco1,015-eco1-stage,5417836,ECO stage (flow's extraction),24.3,,0,9.9,,0,,,runs/015-eco1-stage.rst
+cqe_fast_eco1,015-eco1-stage,5417836,ECO stage (flow's extraction),16.2,,0,3.1,,0,,,runs/015-eco1-stage.rst
+cqe,016-recorded,10f91a9,sign-off (whole; faults failed on a full disk),41.0,,0,9.2,0,0,15085,66.9,runs/016-recorded-signoff.rst
+cqe_fast,016-recorded,10f91a9,sign-off (whole),23.5,,0,6.5,0,0,15215,67.2,runs/016-recorded-signoff.rst
+cqe_eco1,016-recorded,682ff4d,sign-off (whole; faults failed),35.3,,0,9.2,0,0,15118,67.0,runs/016-recorded-signoff.rst
+cqe_fast_eco1,016-recorded,682ff4d,sign-off (whole; faults failed),23.5,,0,6.7,0,0,15246,67.3,runs/016-recorded-signoff.rst

@@ -8,6 +8,8 @@ The routed layout of `cqe_fast` in the recorded run, drawn by `make flow-picture
 
 ## Status
 
+**Release 1.2 is not signed off.** It is the ECO levels `cqe_eco1` and `cqe_fast_eco1`, whose layouts are those of commit 682ff4d (commit 75372b7 changes only two faults' needs). Each was built by the ECO stage on its released level's routed database as make rebuilds it, and keeps that level's outline, pins, pin order and LEF abstract byte for byte, its placement (no released cell moved, 0 resized) and its clock tree, with the new flops and the replaced gates as the only exceptions of the sign-off's frozen check. The recorded run of the two ECO levels (`make signoff SIGNOFF_LEVELS="cqe_eco1 cqe_fast_eco1"` from a clean checkout of 682ff4d, run 016) passed every check of both levels but one: the faults check, whose two floorplan faults lacked the released layouts in their copies of the project. With the released layouts added to those faults' needs (commit 75372b7), the faults check passed 12 of 12 on each ECO level in the same build. Neither ECO level is therefore signed off by one whole run, and their release runs (`signoff run --release`) were not run. The recorded run of all four levels on 10f91a9 (run 016) gave SIGNOFF PASS for `cqe_fast` and the figures of release 1.1 for both released levels, where `cqe` failed only its faults check on a full disk and passed it once space was freed.
+
 **Release 1.1 is commit 9a16f35**, with both levels. The recorded run (`make signoff --record` from a clean checkout of 4757a01 with an empty `build/`, run 012) gave SIGNOFF PASS for `cqe` and for `cqe_fast`, with every own check passing and nothing pending, and the release runs on 9a16f35 (`signoff run --release` on each configuration, run 014) gave SIGNOFF PASS for both levels, 31 checks passed each, with nothing open. Release 1.0 (commit a0ac153) is `cqe` at 1.05 GHz as first signed off. `make handoff` and `make handoff CQE_GRADE=fast` build each level's hand-off set, and doc/integration.rst tells the chip top how to use them.
 
 Closed for both levels: every target of the specification below, the outline goal of each level's locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. `cqe_fast` drops into release 1.0's outline: its die, LEF abstract and pin order equal release 1.0's byte for byte, and the floorplan check holds every pin to them. The grade needed no RTL change: the layout of release 1.0's RTL at 0.833 ns met setup, and its only misses were hold at FF at one lane's SRAM write-data pins, which the new clock tree cleared (runs 010 and 011). Nothing stands in `signoff/pending`.
@@ -15,6 +17,11 @@ Closed for both levels: every target of the specification below, the outline goa
 Since release 1.0, for both levels: the standalone SDC is written for each mode and corner and checked at each corner, the constraints are read again once the lockup latch exists, the gather's assertion waits while a reset port is asserted (the four-state `both_resets` runs from random starts 3, 4 and 5 pass), the table SRAM's model holds every enabled cycle to the schedule, and the clock tree uses LVT buffers with each SRAM's clock brought to the registers' mean.
 
 Open or weak, and written down:
+- The ECO levels are not signed off by one whole run (see Status), and their release runs were not run. The CI time of the four configurations was not measured on a clean clone: the released part took 14.7 minutes in a dry run with both released levels side by side, and the ECO levels' steps were not timed together.
+- The ECO's netlist edit matches nets by simulation signatures, which can take a released net for a patched one in a state that the patterns never make. It did so once (run 015), and the register-by-register proof against the patched synthesis caught it. That proof holds `scan_en` at 0 and cuts the lockup latch with its output tied low, and the synthesized netlist is proven equal to the patched RTL in a second step.
+- The floorplan check of an ECO level judges its final layout, so it takes off the cells that the released flow added after placement and holds each scan enable net to 64 loads or to its released load.
+- The locked release bench fails on the ECO's RTL in all twelve runs, as the change requires: of 222 misses, 150 are the added DISCARD_RESET beats, 70 are at word 3 of status beats and 2 follow from the added beat taking one of the four outbound credits (`link_reset`, `held_results`). No result beat differs.
+- The wrap of N at 2^16 is run by `make bench CQE_ECO=eco1` (`point_wrap`) and the model's tests, not by the sign-off's bench, which reaches N = 300.
 - The SRAM macros have typical timing views and no layout, so SRAM paths, power and IR drop are estimates, and DRC and LVS take the macros as their LEF pins. The sign-off DRC runs on 88 of the die's 437 windows.
 - One mutant survives in both levels: an inverted clock at one accumulator bank's clock gate moves that bank's updates half a cycle early. Every register that samples it does so at a later rising edge, where the value is the same, so no port shows it in a simulation without delays. `make gate-edge`, a bench check bound to every clock gate, sees it, and the sign-off bench cannot, because it may not reach inside the design.
 - `cqe_fast` has the thinner margins: setup +23.5 ps at SS and hold +6.5 ps at FF. Its inbound link binds the rate at 1.2 GHz, so a pass reaches 0.8 nonzeros per lane per cycle only with at least 6.74 nonzeros for each witness element sent (2.9 for `cqe`); the workload uses 97.6% of the link.
@@ -51,6 +58,24 @@ The size is counted as sign-off's placed cells, the standard cells of the routed
 The power figure is the sign-off's total on the workload at TT. The sign-off adds the requirements' stated macro power (2.0 mW for each 256x32 macro and 3.0 mW for each 256x64 and 128x64 macro, 59.0 mW for the 25) to each macro's own Liberty power at the workload's activity, and reports the sum as the macros' power. Of `cqe`'s 175.6 mW, 42.2 mW are in the standard cells, 74.4 mW in the macros by their Liberty views, and 59.0 mW the stated figure; `cqe_fast` has 47.9 mW, 84.5 mW and 59.0 mW of its 191.4 mW. Release 1.0's 176.8 mW split the same way into 43.4, 74.4 and 59.0 mW.
 
 The RTL is frozen at commit eb1efa8 and shared by both levels. The one later RTL change gates the gather's latency assertion while a reset port is asserted, and leaves the synthesized netlist byte for byte the same.
+
+### ECO levels
+
+Figures of the recorded run of the ECO levels (run 016, commit 682ff4d). Every other target of the specification is met as for the released level, with the same outline, pins and pin order.
+
+| Target | `cqe_eco1` | `cqe_fast_eco1` |
+|---|---|---|
+| Core clock, setup slack at SS | +35.3 ps at 0.952 ns (released +41.0) | +23.5 ps at 0.833 ns (released +23.5) |
+| Hold at FF, every mode | +9.2 ps (released +9.2) | +6.7 ps (released +6.5) |
+| Frozen layout: cells added, removed, resized, moved; nets rerouted | 338, 101, 0, 0; 729 (goals 450, 150, 0, 0; 1,000) | 321, 98, 0, 0; 703 (goals 450, 150, 0, 0; 1,000) |
+| LEF abstract and pin order | equal to release 1.1's byte for byte | equal to release 1.1's byte for byte |
+| Utilization | 67.0% in the placed layout's terms (floorplan check, run 016) | 67.3% (run 016) |
+| Scan | chain 12 of 1,386 flops, the other 15 unchanged (0.970) | chain 10 of 1,386 flops (0.970) |
+| Static IR drop | 0.91%, an estimate | 0.98%, an estimate |
+| Throughput | 0.8426 (rows of 12) | 0.8387 (rows of 12) |
+| Size | 82,344 placed cells without fill and taps | 84,196 placed cells without fill and taps |
+| Power | 175.7 mW at TT on the workload | 191.5 mW at TT on the workload |
+| Sign-off | 30 checks passed, faults failed (two faults' copies; see run 016) | 30 checks passed, faults failed (two faults' copies; see run 016) |
 
 ## Build and test
 
