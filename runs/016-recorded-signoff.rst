@@ -84,4 +84,6 @@ Worst-path drivers
 
 The worst-path sessions of release 1.1 reported 180 drivers without parasitics, while the sign-off's parasitics check passed. They are 162 SRAM outputs that nothing reads (bits 46 to 63 of the eight streamer SRAMs, bit 31 of the sixteen witness banks, bits 31 and 63 of the table SRAM), 17 full-adder outputs that synthesis left unused and the unread input ``in_data[191]``. Each drives a net of one pin, which the layout does not route and the sign-off asks no parasitics for. The sessions now name these classes and fail on any driver with a load and no parasitics; read against the release sign-off of ``cqe`` they agreed with it at all four ends (40.98, 9.20, 9.20 and 481.35 ps).
 
-Not run: the release runs (``signoff run --release``) of the ECO levels, for want of time in the session, and a CI dry run of the four configurations.
+CI: ``.ci/run`` on a clean clone of 7dbfa7e with an empty HOME, 18:15 to 18:50, passed 23 of 23 steps in 34.4 minutes. The pipeline of ``cqe_fast`` and ``cqe_fast_eco1`` ended at 18:42 and that of ``cqe`` and ``cqe_eco1`` at 18:50, where the function step of ``cqe_eco1`` with mutants and coverage took 7.3 minutes and its layout step, the ECO stage with its checks, 7.8.
+
+Not run: the release runs (``signoff run --release``) of the ECO levels, for want of time in the session.

@@ -17,7 +17,7 @@ Closed for both levels: every target of the specification below, the outline goa
 Since release 1.0, for both levels: the standalone SDC is written for each mode and corner and checked at each corner, the constraints are read again once the lockup latch exists, the gather's assertion waits while a reset port is asserted (the four-state `both_resets` runs from random starts 3, 4 and 5 pass), the table SRAM's model holds every enabled cycle to the schedule, and the clock tree uses LVT buffers with each SRAM's clock brought to the registers' mean.
 
 Open or weak, and written down:
-- The ECO levels are not signed off by one whole run (see Status), and their release runs were not run. The CI time of the four configurations was not measured on a clean clone: the released part took 14.7 minutes in a dry run with both released levels side by side, and the ECO levels' steps were not timed together.
+- The ECO levels are not signed off by one whole run (see Status), and their release runs were not run. CI of the four configurations took 34.4 minutes in a dry run of `.ci/run` on a clean clone of 7dbfa7e with an empty HOME (23 steps passed, 0 failed; the pipelines ended at 31.8 and 34.4 minutes), above the 30 minutes aimed at.
 - The ECO's netlist edit matches nets by simulation signatures, which can take a released net for a patched one in a state that the patterns never make. It did so once (run 015), and the register-by-register proof against the patched synthesis caught it. That proof holds `scan_en` at 0 and cuts the lockup latch with its output tied low, and the synthesized netlist is proven equal to the patched RTL in a second step.
 - The floorplan check of an ECO level judges its final layout, so it takes off the cells that the released flow added after placement and holds each scan enable net to 64 loads or to its released load.
 - The locked release bench fails on the ECO's RTL in all twelve runs, as the change requires: of 222 misses, 150 are the added DISCARD_RESET beats, 70 are at word 3 of status beats and 2 follow from the added beat taking one of the four outbound credits (`link_reset`, `held_results`). No result beat differs.
