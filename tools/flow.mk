@@ -180,8 +180,10 @@ flow-views: flow-final $(FLOW_VIEWS)/sdc/func.sdc
 FLOW_CHECK_STEM ?= 6_final
 FLOW_MODES := func shift
 
+# FLOW_BUILT=1 takes the final layout as built, for checks that run side by
+# side once it is.
 .PHONY: flow-route-check
-flow-route-check: flow-final
+flow-route-check: $(if $(FLOW_BUILT),,flow-final)
 	$(foreach m,$(FLOW_MODES),rm -f $(FLOW_REPORTS)/route_check_$(m).txt && \
 		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/route_check.tcl) RUN_LOG_NAME_STEM=8_route_check_$(m) \
 		CQE_MODE=$(m) CQE_SDC=$(abspath constraints/$(m).sdc) CQE_CHECK_STEM=$(FLOW_CHECK_STEM) CQE_LEVEL=$(CQE_LEVEL) \
@@ -196,19 +198,17 @@ flow-early: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
 
 # Continuous integration: synthesis, the flow at full size through routing,
 # the final report and the GDS, then the checks of the routed layout in both
-# modes, the floorplan and scan targets, the early sign-off and the proof that
-# the routed netlist equals the RTL. Every check runs, and any failure fails
-# the target at the end.
+# modes, the floorplan and scan targets, the early sign-off, the proof that
+# the routed netlist equals the RTL and the threshold mix. The checks run side
+# by side, each printing its output when it ends; every check runs, and any
+# failure fails the target.
+FLOW_CI_CHECKS := flow-route-check flow-check flow-early equiv-layout flow-vtmix
+
 .PHONY: flow-ci
 flow-ci: synth
 	$(MAKE) --no-print-directory flow-final
-	status=0; \
-	$(MAKE) --no-print-directory flow-route-check || status=1; \
-	$(MAKE) --no-print-directory flow-check || status=1; \
-	$(MAKE) --no-print-directory flow-early || status=1; \
-	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory flow-vtmix || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory --keep-going --jobs=$(words $(FLOW_CI_CHECKS)) --output-sync=target \
+		FLOW_BUILT=1 LAYOUT_NETLIST=$(FLOW_RESULTS)/6_final.v $(FLOW_CI_CHECKS)
 
 # threshold mix of the final netlist and of the routed database, fill and repair cells included
 .PHONY: flow-vtmix
