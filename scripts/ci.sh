@@ -43,7 +43,7 @@ function_sign_off() {
     echo "no sign-off configuration signoff/$level.toml: the function checks of $level can't run"
     return 1
   fi
-  signoff run "signoff/$level.toml" --only "$checks" -j "$threads" --out "build/signoff/ci-function-$level"
+  signoff run "signoff/$level.toml" --only "$checks" -j "$function_threads" --out "build/signoff/ci-function-$level"
 }
 
 not_run() {
@@ -51,46 +51,102 @@ not_run() {
   return 1
 }
 
-# One level: RTL and bench, synthesis with its threshold mix and proof, the
-# layout with its checks, the early sign-off and the proof of the routed
-# netlist, and the own checks. Mutants and coverage run once for each RTL and
-# bench, on the base grade, since both grades share them.
-level_steps() {
+# The function sign-off of one level: lock, design and bench, with the
+# mutants and coverage once for each RTL and bench, on the base grade, since
+# both grades share them.
+function_steps() {
   local level=$1
   if ! selected "$level"; then
     step "$level" not_run "$level"
     return
   fi
+  local checks=lock,design,bench
+  [[ $level == cqe_fast* ]] || checks=$checks,coverage,mutants
+  step "$level function" function_sign_off "$level" "$checks"
+}
+
+# The layout of one level: synthesis with its threshold mix and proof, the
+# layout with its checks, the early sign-off and the proof of the routed
+# netlist. Scan shift and four-state follow as the level's own checks.
+layout_steps() {
+  local level=$1
   local grade=base
   local eco=
-  local checks=lock,design,bench
   [[ $level == cqe_fast* ]] && grade=fast
   [[ $level == *_eco1 ]] && eco=eco1
-  [ "$grade" = base ] && checks=$checks,coverage,mutants
-  local settings=(CQE_GRADE=$grade CQE_ECO=$eco FLOW_THREADS=$threads CHECKS_THREADS=$checks_threads)
-  step "$level function" function_sign_off "$level" "$checks"
+  local settings=(CQE_GRADE=$grade CQE_ECO=$eco FLOW_THREADS=$layout_threads CHECKS_THREADS=$checks_threads)
   step "$level synthesis" make --no-print-directory synth vtmix equiv "${settings[@]}"
   step "$level layout" make --no-print-directory flow-ci "${settings[@]}"
+}
+
+own_steps() {
+  local level=$1
+  local grade=base
+  local eco=
+  [[ $level == cqe_fast* ]] && grade=fast
+  [[ $level == *_eco1 ]] && eco=eco1
+  local settings=(CQE_GRADE=$grade CQE_ECO=$eco FLOW_THREADS=$layout_threads CHECKS_THREADS=$checks_threads)
   step "$level scan-shift" make --no-print-directory scan-shift "${settings[@]}"
   step "$level four-state" make --no-print-directory xcheck "${settings[@]}"
 }
 
-# A pipeline runs its levels in series on its own cores. Tools that choose
-# their thread count from the cores they may use (signoff's early run) or
-# that fix it at eight (synthesis, the equivalence checker) stay within them
-# too.
+# A grade's layouts: the released level, then its ECO level, which starts
+# from the released routed database. The released level's own checks run
+# beside the ECO level's synthesis and layout, which write only the ECO
+# level's folders.
+layout_chain() {
+  local released=$1
+  local eco=$2
+  local own=
+  if selected "$released"; then
+    layout_steps "$released"
+    own_steps "$released" &
+    own=$!
+  else
+    step "$released" not_run "$released"
+  fi
+  if selected "$eco"; then
+    layout_steps "$eco"
+    own_steps "$eco"
+  else
+    step "$eco" not_run "$eco"
+  fi
+  if [ -n "$own" ]; then
+    wait "$own"
+  fi
+}
+
+function_chain() {
+  for level in "$@"; do
+    function_steps "$level"
+  done
+}
+
+# A pipeline runs on its own cores: one grade's layouts in series, and beside
+# them the function sign-off of two levels in series, each at half the
+# pipeline's threads. Tools that choose their thread count from the cores
+# they may use (signoff's early run) or that fix it at eight (synthesis, the
+# equivalence checker) stay within the pipeline's cores too.
 pipeline() {
-  local cores=$1
-  shift
-  threads=$(echo "$cores" | tr ',' '\n' | wc -l)
-  results=$logs/results-$1.txt
+  local name=$1
+  local cores=$2
+  local released=$3
+  local eco=$4
+  shift 4
+  local count
+  count=$(echo "$cores" | tr ',' '\n' | wc -l)
+  layout_threads=$(((count + 1) / 2))
+  function_threads=$((count - layout_threads))
+  [ "$function_threads" -ge 1 ] || function_threads=1
+  results=$logs/results-$name.txt
   : > "$results"
   if command -v taskset > /dev/null; then
     taskset -pc "$cores" $BASHPID > /dev/null
   fi
-  for level in "$@"; do
-    level_steps "$level"
-  done
+  layout_chain "$released" "$eco" &
+  local layouts=$!
+  function_chain "$@"
+  wait "$layouts"
 }
 
 # the cores, split between the two pipelines
@@ -100,13 +156,14 @@ first_cores=$(IFS=,; echo "${cores[*]:0:half}")
 second_cores=$(IFS=,; echo "${cores[*]:half}")
 second_cores=${second_cores:-$first_cores}
 checks_threads=2
-echo "ci: levels $levels; cqe and cqe_eco1 on cores $first_cores, cqe_fast and cqe_fast_eco1 on cores $second_cores"
+echo "ci: levels $levels"
+echo "ci: cores $first_cores: layouts of cqe and cqe_eco1, function sign-off of cqe and cqe_fast"
+echo "ci: cores $second_cores: layouts of cqe_fast and cqe_fast_eco1, function sign-off of cqe_eco1 and cqe_fast_eco1"
 
 # reference models, before the pipelines, since the ECO's copy in build/ that
 # the model check makes is read by both ECO pipelines
 results=$logs/results-model.txt
 : > "$results"
-threads=1
 step "model tests" python3 -m pytest -q -p no:cacheprovider model
 step "model cases" make --no-print-directory model
 if selected cqe_eco1 || selected cqe_fast_eco1; then
@@ -114,13 +171,13 @@ if selected cqe_eco1 || selected cqe_fast_eco1; then
 fi
 
 trap 'trap - INT TERM; kill 0' INT TERM
-pipeline "$first_cores" cqe cqe_eco1 &
+pipeline first "$first_cores" cqe cqe_eco1 cqe cqe_fast &
 first=$!
-pipeline "$second_cores" cqe_fast cqe_fast_eco1 &
+pipeline second "$second_cores" cqe_fast cqe_fast_eco1 cqe_eco1 cqe_fast_eco1 &
 second=$!
 stopped=()
-wait $first || stopped+=("cqe, cqe_eco1")
-wait $second || stopped+=("cqe_fast, cqe_fast_eco1")
+wait $first || stopped+=("first")
+wait $second || stopped+=("second")
 
 # summary
 echo
@@ -136,9 +193,9 @@ while IFS=$'\t' read -r name verdict seconds log; do
     failed=$((failed + 1))
     missed+=("$name")
   fi
-done < <(cat "$logs"/results-model.txt "$logs"/results-cqe.txt "$logs"/results-cqe_fast.txt 2> /dev/null)
+done < <(cat "$logs"/results-model.txt "$logs"/results-first.txt "$logs"/results-second.txt 2> /dev/null)
 for name in "${stopped[@]}"; do
-  echo "the pipeline of $name stopped before its end"
+  echo "the $name pipeline stopped before its end"
   failed=$((failed + 1))
   missed+=("pipeline $name")
 done
