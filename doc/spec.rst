@@ -687,7 +687,7 @@ The new paths are one register stage long and have released twins at the same pl
      - any shift path of a chain
      - hold repaired at FF in ``shift``
 
-The new paths' slack after the ECO is in run 015. In the ECO stage's own extraction the worst new path has +24.3 ps of setup at SS in ``cqe_eco1`` (a capture of ``stat_header`` behind the new emit condition) and +43.8 ps in ``cqe_fast_eco1`` (the capture of the pass count), and the worst new hold path at FF, a shift path between two new flops, +18.4 ps and +21.2 ps. The sign-off figures of both ECO levels are in run 016. Repair after the edit is limited to the new cells and the nets that they touch, so a released path changes only through a new load on its net. That load is kept off every released net whose setup slack is below 320 ps, a third of the period: its new loads hang behind a buffer of their own (``BUFx2_ASAP7_75t_R``), placed with the new cells. The first edit without these buffers loaded the decoder's state register and the take logic with the new cone's pins and wires, and a released path from the state register to the lane open flags fell from 182 ps to 21 ps at 0.952 ns. Hold at FF in both modes must stay at or above zero on both levels, and ``cqe_fast`` starts from +6.5 ps.
+The new paths' slack after the ECO is in run 015. In the ECO stage's own extraction the worst new path has +24.3 ps of setup at SS in ``cqe_eco1`` (a capture of ``stat_header`` behind the new emit condition) and +43.8 ps in ``cqe_fast_eco1`` (the capture of the pass count), and the worst new hold path at FF, a shift path between two new flops, +18.4 ps and +21.2 ps. The sign-off figures of both ECO levels are in runs 016 and 017. Repair after the edit is limited to the new cells and the nets that they touch, so a released path changes only through a new load on its net. That load is kept off every released net whose setup slack is below 320 ps, a third of the period, and off every released net that gains three or more new loads: their new loads hang behind a buffer of their own (``BUFx4_ASAP7_75t_R``), placed with the new cells. The second rule and the larger buffer came after the first recorded sign-off of ``cqe_eco1`` found 23 pins over the slew limit behind ten new loads on a released buffer with more than 320 ps of slack (run 016). The first edit without these buffers loaded the decoder's state register and the take logic with the new cone's pins and wires, and a released path from the state register to the lane open flags fell from 182 ps to 21 ps at 0.952 ns. Hold at FF in both modes must stay at or above zero on both levels, and ``cqe_fast`` starts from +6.5 ps.
 
 Frozen layout
 -------------

@@ -27,3 +27,7 @@ cqe,016-recorded,10f91a9,sign-off (whole; faults failed on a full disk),41.0,,0,
 cqe_fast,016-recorded,10f91a9,sign-off (whole),23.5,,0,6.5,0,0,15215,67.2,runs/016-recorded-signoff.rst
 cqe_eco1,016-recorded,682ff4d,sign-off (whole; faults failed),35.3,,0,9.2,0,0,15118,67.0,runs/016-recorded-signoff.rst
 cqe_fast_eco1,016-recorded,682ff4d,sign-off (whole; faults failed),23.5,,0,6.7,0,0,15246,67.3,runs/016-recorded-signoff.rst
+cqe,017-release-1.2,738bc14,sign-off (whole; recorded),41.0,,0,9.2,0,0,15085,66.9,runs/017-release-1.2.rst
+cqe_fast,017-release-1.2,738bc14,sign-off (whole; recorded),23.5,,0,6.5,0,0,15215,67.2,runs/017-release-1.2.rst
+cqe_eco1,017-release-1.2,738bc14,sign-off (whole; recorded),35.3,,0,9.2,0,0,15118,67.0,runs/017-release-1.2.rst
+cqe_fast_eco1,017-release-1.2,738bc14,sign-off (whole; recorded),23.5,,0,6.7,0,0,15246,67.3,runs/017-release-1.2.rst

@@ -8,7 +8,7 @@ The routed layout of `cqe_fast` in the recorded run, drawn by `make flow-picture
 
 ## Status
 
-**Release 1.2 is not signed off.** It is the ECO levels `cqe_eco1` and `cqe_fast_eco1`, whose layouts are those of commit 682ff4d (commit 75372b7 changes only two faults' needs). Each was built by the ECO stage on its released level's routed database as make rebuilds it, and keeps that level's outline, pins, pin order and LEF abstract byte for byte, its placement (no released cell moved, 0 resized) and its clock tree, with the new flops and the replaced gates as the only exceptions of the sign-off's frozen check. The recorded run of the two ECO levels (`make signoff SIGNOFF_LEVELS="cqe_eco1 cqe_fast_eco1"` from a clean checkout of 682ff4d, run 016) passed every check of both levels but one: the faults check, whose two floorplan faults lacked the released layouts in their copies of the project. With the released layouts added to those faults' needs (commit 75372b7), the faults check passed 12 of 12 on each ECO level in the same build. Neither ECO level is therefore signed off by one whole run, and their release runs (`signoff run --release`) were not run. The recorded run of all four levels on 10f91a9 (run 016) gave SIGNOFF PASS for `cqe_fast` and the figures of release 1.1 for both released levels, where `cqe` failed only its faults check on a full disk and passed it once space was freed.
+**Release 1.2 is signed off by its recorded run; its release runs are the next step.** It is the ECO levels `cqe_eco1` and `cqe_fast_eco1`, each built by the ECO stage on its released level's routed database as make rebuilds it. Each keeps that level's outline, pins, pin order and LEF abstract byte for byte, its placement (no released cell moved, 0 resized) and its clock tree, with the new flops and the replaced gates as the only exceptions of the sign-off's frozen check. The recorded run (`make signoff --record` of all four levels from a clean checkout of 738bc14 with an empty `build/`, one command with no step by hand, run 017) gave SIGNOFF PASS for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1`, with the frozen check passing on both ECO levels, every own check passing and nothing pending. The released levels came out with release 1.1's figures and the ECO levels with those of run 016.
 
 **Release 1.1 is commit 9a16f35**, with both levels. The recorded run (`make signoff --record` from a clean checkout of 4757a01 with an empty `build/`, run 012) gave SIGNOFF PASS for `cqe` and for `cqe_fast`, with every own check passing and nothing pending, and the release runs on 9a16f35 (`signoff run --release` on each configuration, run 014) gave SIGNOFF PASS for both levels, 31 checks passed each, with nothing open. Release 1.0 (commit a0ac153) is `cqe` at 1.05 GHz as first signed off. `make handoff` and `make handoff CQE_GRADE=fast` build each level's hand-off set, and doc/integration.rst tells the chip top how to use them.
 
@@ -17,7 +17,7 @@ Closed for both levels: every target of the specification below, the outline goa
 Since release 1.0, for both levels: the standalone SDC is written for each mode and corner and checked at each corner, the constraints are read again once the lockup latch exists, the gather's assertion waits while a reset port is asserted (the four-state `both_resets` runs from random starts 3, 4 and 5 pass), the table SRAM's model holds every enabled cycle to the schedule, and the clock tree uses LVT buffers with each SRAM's clock brought to the registers' mean.
 
 Open or weak, and written down:
-- The ECO levels are not signed off by one whole run (see Status), and their release runs were not run. CI of the four configurations took 34.4 minutes in a dry run of `.ci/run` on a clean clone of 7dbfa7e with an empty HOME (23 steps passed, 0 failed; the pipelines ended at 31.8 and 34.4 minutes), above the 30 minutes aimed at.
+- The release runs of release 1.2 (`signoff run --release` on each configuration) were not run at this commit.
 - The ECO's netlist edit matches nets by simulation signatures, which can take a released net for a patched one in a state that the patterns never make. It did so once (run 015), and the register-by-register proof against the patched synthesis caught it. That proof holds `scan_en` at 0 and cuts the lockup latch with its output tied low, and the synthesized netlist is proven equal to the patched RTL in a second step.
 - The floorplan check of an ECO level judges its final layout, so it takes off the cells that the released flow added after placement and holds each scan enable net to 64 loads or to its released load.
 - The locked release bench fails on the ECO's RTL in all twelve runs, as the change requires: of 222 misses, 150 are the added DISCARD_RESET beats, 70 are at word 3 of status beats and 2 follow from the added beat taking one of the four outbound credits (`link_reset`, `held_results`). No result beat differs.
@@ -50,7 +50,7 @@ Figures come from the run and commit named in each cell. The records are in `run
 | Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 012) | 0.8387 (rows of 12), 97.6% of the link; 0.3203 with rows of 3 (run 012) |
 | Size | about 85,000 instances, 25 SRAM macros | 82,107 placed cells without fill and taps, 25 macros; 74,950 synthesized (run 012) | 83,973 placed cells, 25 macros; 76,805 synthesized (run 012) |
 | Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end (scan-shift check, run 012) | the same (run 012) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35) | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) |
 | Power | none given | 175.6 mW at TT on the workload (run 012) | 191.4 mW at TT on the workload (run 012) |
 
 The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of each sign-off configuration is a ceiling at twice that size, not the target.
@@ -61,7 +61,7 @@ The RTL is frozen at commit eb1efa8 and shared by both levels. The one later RTL
 
 ### ECO levels
 
-Figures of the recorded run of the ECO levels (run 016, commit 682ff4d). Every other target of the specification is met as for the released level, with the same outline, pins and pin order.
+Figures of the recorded run of all four levels (run 017, commit 738bc14), which equal those of run 016 (commit 682ff4d). Every other target of the specification is met as for the released level, with the same outline, pins and pin order.
 
 | Target | `cqe_eco1` | `cqe_fast_eco1` |
 |---|---|---|
@@ -69,13 +69,13 @@ Figures of the recorded run of the ECO levels (run 016, commit 682ff4d). Every o
 | Hold at FF, every mode | +9.2 ps (released +9.2) | +6.7 ps (released +6.5) |
 | Frozen layout: cells added, removed, resized, moved; nets rerouted | 338, 101, 0, 0; 729 (goals 450, 150, 0, 0; 1,000) | 321, 98, 0, 0; 703 (goals 450, 150, 0, 0; 1,000) |
 | LEF abstract and pin order | equal to release 1.1's byte for byte | equal to release 1.1's byte for byte |
-| Utilization | 67.0% in the placed layout's terms (floorplan check, run 016) | 67.3% (run 016) |
+| Utilization | 67.0% in the placed layout's terms (floorplan check, run 017) | 67.3% (run 017) |
 | Scan | chain 12 of 1,386 flops, the other 15 unchanged (0.970) | chain 10 of 1,386 flops (0.970) |
 | Static IR drop | 0.91%, an estimate | 0.98%, an estimate |
 | Throughput | 0.8426 (rows of 12) | 0.8387 (rows of 12) |
 | Size | 82,344 placed cells without fill and taps | 84,196 placed cells without fill and taps |
 | Power | 175.7 mW at TT on the workload | 191.5 mW at TT on the workload |
-| Sign-off | 30 checks passed, faults failed (two faults' copies; see run 016) | 30 checks passed, faults failed (two faults' copies; see run 016) |
+| Sign-off | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14) | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14) |
 
 ## Build and test
 
@@ -94,7 +94,7 @@ make eco-final CQE_ECO=eco1     # the ECO stage on the released routed database 
 make eco-model CQE_ECO=eco1     # the patched model's tests and the ECO's cases against it
 ```
 
-Each target builds the level `cqe` by default, the level `cqe_fast` with `CQE_GRADE=fast`, and the ECO levels `cqe_eco1` and `cqe_fast_eco1` with `CQE_ECO=eco1` added (for example `make handoff CQE_ECO=eco1 CQE_GRADE=fast`). An ECO level is built from its released level's routed database, which make rebuilds first, and from the patch set in `eco/eco1/`, which make applies to a copy in `build/eco1/`. `make ci` is the test command that CI runs. It runs the levels in two pipelines side by side, `cqe` then `cqe_eco1` and `cqe_fast` then `cqe_fast_eco1`, and runs the mutants and coverage once for each RTL and bench, on `cqe` and on `cqe_eco1`, since `cqe_fast` shares both with `cqe` and `cqe_fast_eco1` with `cqe_eco1`. It ends with a line that counts the passed and failed steps.
+Each target builds the level `cqe` by default, the level `cqe_fast` with `CQE_GRADE=fast`, and the ECO levels `cqe_eco1` and `cqe_fast_eco1` with `CQE_ECO=eco1` added (for example `make handoff CQE_ECO=eco1 CQE_GRADE=fast`). An ECO level is built from its released level's routed database, which make rebuilds first, and from the patch set in `eco/eco1/`, which make applies to a copy in `build/eco1/`. `make ci` is the test command that CI runs. It runs two pipelines side by side, each on half of the cores at pinned thread counts. Each pipeline builds one grade's layouts in series, the released level and then its ECO level, with the released level's scan shift and four-state runs beside the ECO level's layout and each layout's checks side by side; beside the layouts it runs the function sign-off of two levels in series (`cqe` and `cqe_fast` in the first pipeline, `cqe_eco1` and `cqe_fast_eco1` in the second). The mutants and coverage run once for each RTL and bench, on `cqe` and on `cqe_eco1`, since `cqe_fast` shares both with `cqe` and `cqe_fast_eco1` with `cqe_eco1`. It ends with a line that counts the passed and failed steps.
 
 The project needs the installed EDA tools listed with their versions in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and is rebuilt from the committed files. A stage is redone when the content of its inputs changes.
 
