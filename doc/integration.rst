@@ -136,7 +136,7 @@ There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,345 or 1,346 flops 
 Release 1.2: functional ECO 1
 ==============================
 
-Release 1.2 is the two ECO levels ``cqe_eco1`` and ``cqe_fast_eco1``, built by an ECO on the routed databases of ``cqe`` and ``cqe_fast``. They replace those levels at the chip top one for one. ``make handoff CQE_ECO=eco1`` builds the set of ``cqe_eco1`` into ``build/handoff/cqe_eco1``, and ``make handoff CQE_ECO=eco1 CQE_GRADE=fast`` that of ``cqe_fast_eco1``. Each set holds the same files as a released level's, and three more: ``liberty_changes_slow.txt``, ``liberty_changes_typ.txt`` and ``liberty_changes_fast.txt``, which list every arc of the timing views that moved by more than 1 ps against release 1.1's view of the same level, and ``change_list.rst``, which lists the cells added and removed, the nets rerouted and the new length and scan order of the changed chain.
+Release 1.2 is the two ECO levels ``cqe_eco1`` and ``cqe_fast_eco1``, built by an ECO on the routed databases of ``cqe`` and ``cqe_fast``, at commit 8e9b442, signed off by the recorded run and the release runs of run 017. They replace those levels at the chip top one for one. ``make handoff CQE_ECO=eco1`` builds the set of ``cqe_eco1`` into ``build/handoff/cqe_eco1``, and ``make handoff CQE_ECO=eco1 CQE_GRADE=fast`` that of ``cqe_fast_eco1``. Each set holds the same files as a released level's, and three more: ``liberty_changes_slow.txt``, ``liberty_changes_typ.txt`` and ``liberty_changes_fast.txt``, which list every arc of the timing views that moved by more than 1 ps against release 1.1's view of the same level, and ``change_list.rst``, which lists the cells added and removed, the nets rerouted and the new length and scan order of the changed chain.
 
 Nothing changes at the pins or the outline. The die, the pins, the pin order and the LEF abstract of both ECO levels equal release 1.1's byte for byte, and the floorplan check holds them to ``views/cqe``. The supply grid on M8 and M9 is untouched, and no released cell moved.
 

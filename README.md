@@ -8,16 +8,18 @@ The routed layout of `cqe_fast` in the recorded run, drawn by `make flow-picture
 
 ## Status
 
-**Release 1.2 is signed off by its recorded run; its release runs are the next step.** It is the ECO levels `cqe_eco1` and `cqe_fast_eco1`, each built by the ECO stage on its released level's routed database as make rebuilds it. Each keeps that level's outline, pins, pin order and LEF abstract byte for byte, its placement (no released cell moved, 0 resized) and its clock tree, with the new flops and the replaced gates as the only exceptions of the sign-off's frozen check. The recorded run (`make signoff --record` of all four levels from a clean checkout of 738bc14 with an empty `build/`, one command with no step by hand, run 017) gave SIGNOFF PASS for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1`, with the frozen check passing on both ECO levels, every own check passing and nothing pending. The released levels came out with release 1.1's figures and the ECO levels with those of run 016.
+**Release 1.2 is commit 8e9b442**, with the ECO levels `cqe_eco1` and `cqe_fast_eco1`, each built by the ECO stage on its released level's routed database as make rebuilds it. Each keeps that level's outline, pins, pin order and LEF abstract byte for byte, its placement (no released cell moved, 0 resized) and its clock tree, with the new flops and the replaced gates as the only exceptions of the sign-off's frozen check. The recorded run (`make signoff --record` of all four levels from a clean checkout of 738bc14 with an empty `build/`, one command with no step by hand, run 017) gave SIGNOFF PASS for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1`, with the frozen check passing on both ECO levels, every own check passing and nothing pending; the released levels came out with release 1.1's figures and the ECO levels with those of run 016. Commit 8e9b442 adds to 738bc14 only the CI layout, documents and the record, none of which the layout reads. The release runs on 8e9b442 (`signoff run --release` on each ECO configuration in the recorded build, run 017) gave SIGNOFF PASS for `cqe_eco1` and for `cqe_fast_eco1`, 32 checks passed each, frozen 11 of 11, faults 12 of 12 and record 17 of 17, with nothing open. The release runs of `cqe` and `cqe_fast` on 8e9b442 were not completed (see below); both released levels stay signed off at release by release 1.1 (run 014) and passed whole again in run 017. `make handoff CQE_ECO=eco1` and `make handoff CQE_ECO=eco1 CQE_GRADE=fast` build the ECO levels' hand-off sets, and doc/integration.rst says what changes for the chip top.
 
 **Release 1.1 is commit 9a16f35**, with both levels. The recorded run (`make signoff --record` from a clean checkout of 4757a01 with an empty `build/`, run 012) gave SIGNOFF PASS for `cqe` and for `cqe_fast`, with every own check passing and nothing pending, and the release runs on 9a16f35 (`signoff run --release` on each configuration, run 014) gave SIGNOFF PASS for both levels, 31 checks passed each, with nothing open. Release 1.0 (commit a0ac153) is `cqe` at 1.05 GHz as first signed off. `make handoff` and `make handoff CQE_GRADE=fast` build each level's hand-off set, and doc/integration.rst tells the chip top how to use them.
 
 Closed for both levels: every target of the specification below, the outline goal of each level's locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. `cqe_fast` drops into release 1.0's outline: its die, LEF abstract and pin order equal release 1.0's byte for byte, and the floorplan check holds every pin to them. The grade needed no RTL change: the layout of release 1.0's RTL at 0.833 ns met setup, and its only misses were hold at FF at one lane's SRAM write-data pins, which the new clock tree cleared (runs 010 and 011). Nothing stands in `signoff/pending`.
 
+CI runs all four configurations: a dry run of `.ci/run` on a clean clone of 73a5f9b with an empty HOME passed 23 of 23 steps in 15.2 minutes (run 017), where the layout of the steps before took 34.4 minutes.
+
 Since release 1.0, for both levels: the standalone SDC is written for each mode and corner and checked at each corner, the constraints are read again once the lockup latch exists, the gather's assertion waits while a reset port is asserted (the four-state `both_resets` runs from random starts 3, 4 and 5 pass), the table SRAM's model holds every enabled cycle to the schedule, and the clock tree uses LVT buffers with each SRAM's clock brought to the registers' mean.
 
 Open or weak, and written down:
-- The release runs of release 1.2 (`signoff run --release` on each configuration) were not run at this commit.
+- The release runs of the released levels `cqe` and `cqe_fast` on release 1.2's commit were not completed (run 017): the two ECO levels' release runs took 49 and 54 minutes, and time ran out before theirs. Their release runs on release 1.1's commit passed (run 014), and their whole sign-off passed again in run 017.
 - The ECO's netlist edit matches nets by simulation signatures, which can take a released net for a patched one in a state that the patterns never make. It did so once (run 015), and the register-by-register proof against the patched synthesis caught it. That proof holds `scan_en` at 0 and cuts the lockup latch with its output tied low, and the synthesized netlist is proven equal to the patched RTL in a second step.
 - The floorplan check of an ECO level judges its final layout, so it takes off the cells that the released flow added after placement and holds each scan enable net to 64 loads or to its released load.
 - The locked release bench fails on the ECO's RTL in all twelve runs, as the change requires: of 222 misses, 150 are the added DISCARD_RESET beats, 70 are at word 3 of status beats and 2 follow from the added beat taking one of the four outbound credits (`link_reset`, `held_results`). No result beat differs.
@@ -32,7 +34,7 @@ Open or weak, and written down:
 
 ## Targets and results
 
-Figures come from the run and commit named in each cell. The records are in `runs/`, and `runs/signoff.csv` holds the recorded figures of both levels.
+Figures come from the run and commit named in each cell. The records are in `runs/`, and `runs/signoff.csv` holds the recorded figures of all four levels (run 017).
 
 | Target | Specification | `cqe` | `cqe_fast` |
 |---|---|---|---|
@@ -75,7 +77,7 @@ Figures of the recorded run of all four levels (run 017, commit 738bc14), which 
 | Throughput | 0.8426 (rows of 12) | 0.8387 (rows of 12) |
 | Size | 82,344 placed cells without fill and taps | 84,196 placed cells without fill and taps |
 | Power | 175.7 mW at TT on the workload | 191.5 mW at TT on the workload |
-| Sign-off | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14) | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14) |
+| Sign-off | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14), and at release, 32 checks passed, nothing open (run 017, 8e9b442) | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14), and at release, 32 checks passed, nothing open (run 017, 8e9b442) |
 
 ## Build and test
 
