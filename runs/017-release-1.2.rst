@@ -198,4 +198,44 @@ Release 1.2 is commit 8e9b442. It adds to the recorded commit 738bc14 only the C
     PASS  record       17 of 17 items passed
     SIGNOFF PASS cqe_fast_eco1: 32 passed; not applicable: antenna, levels
 
-Both ECO levels gave SIGNOFF PASS at release, 32 checks passed each (the 31 of the recorded run and the record check, 17 of 17 figures within their bounds of the recorded ones), with the frozen check 11 of 11 and the faults 12 of 12, nothing open. The release runs of the released levels on 8e9b442 are not part of this record: that of ``cqe`` started at 00:32:21, after these two, and had not ended when this record was written, and that of ``cqe_fast`` was not started for lack of time. Both released levels are signed off at release by run 014 (release 1.1, commit 9a16f35), and both passed their whole sign-off again in the recorded run above.
+Both ECO levels gave SIGNOFF PASS at release, 32 checks passed each (the 31 of the recorded run and the record check, 17 of 17 figures within their bounds of the recorded ones), with the frozen check 11 of 11 and the faults 12 of 12, nothing open. The release runs of the released levels followed on 8e9b442 in the same build. That of ``cqe``, 00:32:21 to 01:23:03, gave SIGNOFF PASS with nothing open:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed
+    PASS  lock         3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    PASS  faults       10 of 10 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS cqe: 31 passed; not applicable: frozen, antenna, levels
+
+That of ``cqe_fast`` was stopped by hand as it began, for lack of time, and gave no verdict. ``cqe_fast`` is signed off at release by run 014 (release 1.1, commit 9a16f35), and its whole sign-off passed again in the recorded run above.

@@ -33,3 +33,4 @@ cqe_eco1,017-release-1.2,738bc14,sign-off (whole; recorded),35.3,,0,9.2,0,0,1511
 cqe_fast_eco1,017-release-1.2,738bc14,sign-off (whole; recorded),23.5,,0,6.7,0,0,15246,67.3,runs/017-release-1.2.rst
 cqe_eco1,017-release-1.2,8e9b442,sign-off (release),35.3,,0,9.2,0,0,15118,67.0,runs/017-release-1.2.rst
 cqe_fast_eco1,017-release-1.2,8e9b442,sign-off (release),23.5,,0,6.7,0,0,15246,67.3,runs/017-release-1.2.rst
+cqe,017-release-1.2,8e9b442,sign-off (release),41.0,,0,9.2,0,0,15085,66.9,runs/017-release-1.2.rst
