@@ -238,4 +238,4 @@ Both ECO levels gave SIGNOFF PASS at release, 32 checks passed each (the 31 of t
     PASS  record       17 of 17 items passed
     SIGNOFF PASS cqe: 31 passed; not applicable: frozen, antenna, levels
 
-That of ``cqe_fast`` was stopped by hand as it began, for lack of time, and gave no verdict. ``cqe_fast`` is signed off at release by run 014 (release 1.1, commit 9a16f35), and its whole sign-off passed again in the recorded run above.
+That of ``cqe_fast`` was stopped as it began, for lack of time, and gave no verdict. ``cqe_fast`` is signed off at release by run 014 (release 1.1, commit 9a16f35), and its whole sign-off passed again in the recorded run above.
