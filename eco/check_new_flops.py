@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Clock, gate and chain place of every flop that an ECO adds.
-
-Each new flop must be clocked through buffers and inverters alone from
-core_clk, on a leaf that also clocks a flop of the status register, and sit in
-a chain of 4 to 15 between two flops of the released layout or of the ECO that
-are clocked the same way, with its scan input driven by the flop before it.
-"""
-
 import argparse
 import csv
 import json

@@ -1,6 +1,3 @@
-# Functional ECO 1: the patch set in eco/eco1 applied to a copy of the
-# released sources in build/eco1. The copy is remade when the content of the
-# patch set or of the released sources changes.
 ECO_NAME := eco1
 ECO_SET := eco/$(ECO_NAME)
 ECO_COPY := build/$(ECO_NAME)
@@ -28,6 +25,7 @@ eco-copy: $(ECO_COPY)/copy.done
 
 # the patched model's tests, and the copy's cases against the patched model
 eco-model: eco-copy
+	python3 scripts/check_python.py
 	cd $(ECO_COPY) && python3 -m pytest -q -p no:cacheprovider model
 	cd $(ECO_COPY) && python3 model/gen_cases.py --check
 

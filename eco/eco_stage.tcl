@@ -1,7 +1,3 @@
-# ECO stage on a released routed database: the netlist edit, the new flops'
-# clock, scan enable and chain place, placement in free sites, incremental
-# routing of the touched nets and metal fill. It writes 6_1_fill.odb of the
-# ECO's variant, from which the flow's final report and GDS steps run.
 proc setting { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     utl::error FLW 9100 "$name is not set."

@@ -1,6 +1,3 @@
-# Timing of an ECO's layout against its released start, in ps: the worst
-# setup and hold slack of each mode at each corner, before and after, and the
-# worst paths that start, end or pass at a cell that the ECO added.
 proc setting { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     utl::error FLW 9120 "$name is not set."

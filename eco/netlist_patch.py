@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Netlist edit of a functional ECO.
-
-Compares the released layout's netlist with the synthesized netlist of the
-patched RTL by random simulation signatures, and writes the smallest edit that
-gives the layout the patched function: the register inputs whose function
-changed, the new registers, the gates of their cones that no released net
-already computes, and the released gates that the edit leaves without loads.
-The equivalence proof of the edited layout is what shows the edit right.
-"""
-
 import argparse
 import gzip
 import hashlib
@@ -420,7 +410,9 @@ def main():
     # released instance names by register name
     released_names = {register_key(name): name for name in released.instances}
 
-    # every released net by signature, for reuse
+    # Released nets are reused where their random simulation signature matches,
+    # which is no proof of equal function, so the edit is shown right only by
+    # the equivalence proof of the edited layout.
     by_signature = {}
     for net in list(old.driver) + released.inputs:
         if net in HELD_LOW:

@@ -164,7 +164,7 @@ echo "ci: cores $second_cores: layouts of cqe_fast and cqe_fast_eco1, function s
 # the model check makes is read by both ECO pipelines
 results=$logs/results-model.txt
 : > "$results"
-step "model tests" python3 -m pytest -q -p no:cacheprovider model
+step "model tests" sh -c 'python3 scripts/check_python.py && python3 -m pytest -q -p no:cacheprovider model'
 step "model cases" make --no-print-directory model
 if selected cqe_eco1 || selected cqe_fast_eco1; then
   step "eco1 model cases" make --no-print-directory eco-model
