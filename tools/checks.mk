@@ -46,17 +46,17 @@ scan-shift: $(CHECKS_DIR)/lvt_cells.v
 # four-state run after reset, on the RTL and on a netlist
 XCHECK_NETLIST ?= $(if $(CQE_ECO),$(LAYOUT_NETLIST),$(SYNTH_DIR)/cqe.v)
 
-# An ECO level runs its patched bench, and the RTL again from three random
+# A level of the patched RTL runs its patched bench, and the RTL again from three random
 # start states, where only the values of word 3 can show a missed reset.
-XCHECK_SETTINGS := CHECKS_THREADS=$(CHECKS_THREADS)$(if $(CQE_ECO), XCHECK_BENCH=build/$(CQE_ECO)/tb/cqe_xcheck_tb.sv)
+XCHECK_SETTINGS := CHECKS_THREADS=$(CHECKS_THREADS)$(if $(CQE_PATCH), XCHECK_BENCH=build/$(CQE_PATCH)/tb/cqe_xcheck_tb.sv)
 
 .PHONY: xcheck
-xcheck: $(XCHECK_NETLIST) $(CHECKS_DIR)/lvt_cells.v $(if $(CQE_ECO),eco-copy)
+xcheck: $(XCHECK_NETLIST) $(CHECKS_DIR)/lvt_cells.v $(if $(CQE_PATCH),eco-copy)
 	$(XCHECK_SETTINGS) tools/xcheck.sh rtl $(CHECKS_DIR)/xcheck \
 		$(SYNTH_RTL) sim/ICGx1_ASAP7_75t_R.v $(CHECKS_MACRO_MODELS)
 	$(XCHECK_SETTINGS) tools/xcheck.sh netlist $(CHECKS_DIR)/xcheck \
 		$(CHECKS_NETLIST_MODELS) $(XCHECK_NETLIST)
-	$(if $(CQE_ECO),for seed in 3 4 5; do $(XCHECK_SETTINGS) tools/xcheck.sh rtl_random$$seed $(CHECKS_DIR)/xcheck \
+	$(if $(CQE_PATCH),for seed in 3 4 5; do $(XCHECK_SETTINGS) tools/xcheck.sh rtl_random$$seed $(CHECKS_DIR)/xcheck \
 		--two-state=random:$$seed --two-state-module cqe $(SYNTH_RTL) sim/ICGx1_ASAP7_75t_R.v \
 		$(CHECKS_MACRO_MODELS) || exit 1; done)
 
@@ -120,5 +120,5 @@ worst-paths: $(addprefix $(WORST_DIR)/,$(addsuffix .rpt,$(WORST_SESSIONS)))
 GATE_EDGE_RUNS := workload core_reset limits
 
 .PHONY: gate-edge
-gate-edge: $(if $(CQE_ECO),eco-copy)
+gate-edge: $(if $(CQE_PATCH),eco-copy)
 	CHECKS_THREADS=$(CHECKS_THREADS) bash tools/gate_edge.sh $(CHECKS_DIR)/gate_edge $(GATE_EDGE_RUNS)

@@ -11,7 +11,7 @@ FLOW_VIEWS := $(FLOW_RESULTS)/views
 # remake its own. A netlist or constraints of new content drop the synthesis
 # database instead; a new date alone, as in a fresh checkout, does not.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG_FILE)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(FLOW_PNR) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -129,7 +129,7 @@ endif
 flow-check: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def $(FLOW_SCAN_EN_START) $(FLOW_CELLS_AFTER_PLACEMENT_FILE)
 	FLOW_DEF=$< FLOW_SCAN_EN_START=$(FLOW_SCAN_EN_START) \
 		FLOW_CELLS_AFTER_PLACEMENT=$(if $(CQE_ECO),$$(cat $(FLOW_CELLS_AFTER_PLACEMENT_FILE))) \
-		FLOW_CONFIG=$(abspath flow/config.mk) FLOW_PENDING=$(wildcard signoff/pending) \
+		FLOW_CONFIG=$(abspath $(FLOW_CONFIG_FILE)) FLOW_PENDING=$(wildcard signoff/pending) \
 		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 flow-picture: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def

@@ -8,9 +8,9 @@ mkdir -p "$work"
 threads=${CHECKS_THREADS:-2}
 
 # an ECO level's runs use its patched copy of the bench and the RTL
-if [ -n "${CQE_ECO:-}" ]; then
+if [ -n "${CQE_PATCH:-}" ]; then
   work=$(cd "$work" && pwd)
-  cd "build/$CQE_ECO" || exit 1
+  cd "build/$CQE_PATCH" || exit 1
 fi
 failures=0
 

@@ -21,7 +21,7 @@ handoff_libraries = $(filter-out %_250407.lib.gz,$(wildcard \
 # The flow's run step pipes its log through tee, so each session is judged by
 # the files that it leaves.
 HANDOFF_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG_FILE)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(HANDOFF_THREADS) run
 
 # The hand-off set: the views first, then the standalone constraints, the

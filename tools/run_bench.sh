@@ -11,10 +11,10 @@ all_runs="all twelve"
 
 # An ECO level's bench runs in its patched copy, which make writes into
 # build/ECO, with the runs that the ECO adds.
-eco=${CQE_ECO:-}
+eco=${CQE_PATCH:-}
 if [ -n "$eco" ]; then
   if [ ! -f "build/$eco/copy.done" ]; then
-    echo "build/$eco is missing: run make eco-copy CQE_ECO=$eco"
+    echo "build/$eco is missing: run make eco-copy"
     exit 1
   fi
   runs="$runs first_status discard_zero status_behind_result status_after_point retry_after_reset"

@@ -10,15 +10,24 @@ export CQE_CORE_PERIOD_NS
 # patched copy of the RTL in build/eco1, on the released level's layout.
 CQE_ECO ?=
 export CQE_ECO
-CQE_LEVEL := cqe$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))$(if $(CQE_ECO),_$(CQE_ECO))
-SYNTH_DIR := build/synth$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))$(if $(CQE_ECO),_$(CQE_ECO))
+
+# The area recovery level: CQE_AREA=compact builds cqe_compact, a full layout
+# of the same patched copy in its own outline.
+CQE_AREA ?=
+export CQE_AREA
+CQE_PATCH := $(or $(CQE_ECO),$(if $(CQE_AREA),eco1))
+export CQE_PATCH
+
+CQE_LEVEL := cqe$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))$(if $(CQE_ECO),_$(CQE_ECO))$(if $(CQE_AREA),_$(CQE_AREA))
+SYNTH_DIR := build/synth$(if $(filter-out base,$(CQE_GRADE)),_$(CQE_GRADE))$(if $(CQE_ECO),_$(CQE_ECO))$(if $(CQE_AREA),_$(CQE_AREA))
 # An ECO level's layout is its own variant, started from its grade's.
 FLOW_START_VARIANT := $(CQE_GRADE)
-FLOW_VARIANT ?= $(if $(CQE_ECO),$(if $(filter base,$(CQE_GRADE)),,$(CQE_GRADE)_)$(CQE_ECO),$(CQE_GRADE))
-CQE_RTL_DIR := $(if $(CQE_ECO),build/$(CQE_ECO)/rtl,rtl)
+FLOW_VARIANT ?= $(or $(CQE_AREA),$(if $(CQE_ECO),$(if $(filter base,$(CQE_GRADE)),,$(CQE_GRADE)_)$(CQE_ECO),$(CQE_GRADE)))
+FLOW_CONFIG_FILE := flow/$(if $(CQE_AREA),$(CQE_AREA).mk,config.mk)
+CQE_RTL_DIR := $(if $(CQE_PATCH),build/$(CQE_PATCH)/rtl,rtl)
 
 export CQE_RTL_DIR
-SYNTH_RTL_FILES := $(if $(CQE_ECO),$(patsubst rtl/%,$(CQE_RTL_DIR)/%,$(wildcard rtl/*.sv)),$(wildcard rtl/*.sv))
+SYNTH_RTL_FILES := $(if $(CQE_PATCH),$(patsubst rtl/%,$(CQE_RTL_DIR)/%,$(wildcard rtl/*.sv)),$(wildcard rtl/*.sv))
 SYNTH_RTL := $(CQE_RTL_DIR)/cqe_pkg.sv $(filter-out $(CQE_RTL_DIR)/cqe_pkg.sv,$(sort $(SYNTH_RTL_FILES)))
 SYNTH_SCRIPT_INPUTS := tools/synth.tcl constraints/func.sdc constraints/common.tcl /opt/signoff/sdc.tcl
 SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -38,7 +47,7 @@ SYNTH_LIB_FILES = $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.li
 FORCE:
 
 # synthesis
-$(SYNTH_DIR)/synth.sha: STAMP_TOOLS = gatesyn --version; echo grade $(CQE_GRADE);$(if $(CQE_ECO), echo rtl $(CQE_RTL_DIR);)
+$(SYNTH_DIR)/synth.sha: STAMP_TOOLS = gatesyn --version; echo grade $(CQE_GRADE);$(if $(CQE_PATCH), echo rtl $(CQE_RTL_DIR);)$(if $(CQE_AREA), echo area $(CQE_AREA);)
 $(SYNTH_DIR)/synth.sha: STAMP_INPUTS = $(SYNTH_RTL) $(SYNTH_SCRIPT_INPUTS) $(SYNTH_LIB_FILES)
 
 # The run writes into its own folder, and a netlist that came out byte for byte
