@@ -131,16 +131,17 @@ flow-check: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def $(FLOW_SCAN_EN_START) $(FLOW
 		FLOW_CELLS_AFTER_PLACEMENT=$(if $(CQE_ECO),$$(cat $(FLOW_CELLS_AFTER_PLACEMENT_FILE))) \
 		FLOW_CONFIG=$(abspath $(FLOW_CONFIG_FILE)) FLOW_PENDING=$(wildcard signoff/pending) \
 		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+	$(if $(CQE_AREA),python3 scripts/region_density.py $< --config $(FLOW_CONFIG_FILE))
 
 flow-picture: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PICTURE=$(FLOW_WORK)/$(FLOW_VARIANT)/placed.png \
 		FLOW_PICTURE_RESOLUTION=0.25 openroad -exit -no_init scripts/layout_picture.tcl
 
-# the README's picture, from the routed DEF, with the signal wires on M4 and M5
+# the README's pictures, from the routed DEF, with the signal wires on M4 and M5
 .PHONY: flow-picture-final
 flow-picture-final:
 	test -s $(FLOW_RESULTS)/6_final.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_PICTURE=$(abspath doc/layout.png) \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_PICTURE=$(abspath doc/layout$(if $(CQE_AREA),_$(CQE_AREA)).png) \
 		FLOW_PICTURE_RESOLUTION=0.28 FLOW_PICTURE_LAYERS="M4 M5" openroad -exit -no_init scripts/layout_picture.tcl
 
 # Hand-off views, one corner a session: Liberty, the clock-pin slew and the
