@@ -34,25 +34,28 @@ views: flow-views
 handoff: handoff-set
 
 # Sign-off of every level from a clean checkout, in the order cqe, cqe_fast,
-# cqe_eco1 and cqe_fast_eco1: each level's hand-off set and own checks, then
-# its whole sign-off run. Only one whole run goes at a time, and each level's
-# checks are built while the previous level's run goes. Every step runs, and
-# any failure fails the target at the end.
-SIGNOFF_LEVELS := cqe cqe_fast cqe_eco1 cqe_fast_eco1
+# cqe_eco1, cqe_fast_eco1 and cqe_compact: each level's hand-off set and own
+# checks, then its whole sign-off run. Only one whole run goes at a time, and
+# each level's checks are built while the previous level's run goes. Every
+# step runs, and any failure fails the target at the end. The model's tests in
+# the fault runs need the listed Python packages, which are checked first.
+SIGNOFF_LEVELS := cqe cqe_fast cqe_eco1 cqe_fast_eco1 cqe_compact
 SIGNOFF_CHECKS := handoff flow-check flow-route-check scan-shift xcheck gate-edge
 
 signoff: signoff-clear
+	python3 scripts/check_python.py
 	status=0; \
 	previous=; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  case $$level in *_fast*) grade=fast ;; *) grade=base ;; esac; \
 	  case $$level in *_eco1) eco=eco1 ;; *) eco= ;; esac; \
-	  $(MAKE) --no-print-directory signoff-checks CQE_GRADE=$$grade CQE_ECO=$$eco || status=1; \
+	  case $$level in *_compact) area=compact ;; *) area= ;; esac; \
+	  $(MAKE) --no-print-directory signoff-checks CQE_GRADE=$$grade CQE_ECO=$$eco CQE_AREA=$$area || status=1; \
 	  if [ -n "$$previous" ]; then \
 	    wait $$run || { echo "signoff: the sign-off run of $$previous failed"; status=1; }; \
 	    cat build/signoff/$$previous.log; \
 	  fi; \
-	  $(MAKE) --no-print-directory flow-signoff-run CQE_GRADE=$$grade CQE_ECO=$$eco > build/signoff/$$level.log 2>&1 & run=$$!; \
+	  $(MAKE) --no-print-directory flow-signoff-run CQE_GRADE=$$grade CQE_ECO=$$eco CQE_AREA=$$area > build/signoff/$$level.log 2>&1 & run=$$!; \
 	  previous=$$level; \
 	done; \
 	wait $$run || { echo "signoff: the sign-off run of $$previous failed"; status=1; }; \

@@ -29,7 +29,7 @@ eco-model: eco-copy
 	cd $(ECO_COPY) && python3 -m pytest -q -p no:cacheprovider model
 	cd $(ECO_COPY) && python3 model/gen_cases.py --check
 
-ifneq ($(CQE_ECO),)
+ifneq ($(CQE_PATCH),)
 $(SYNTH_DIR)/synth.sha: $(ECO_COPY)/copy.done
 endif
 

@@ -160,8 +160,30 @@ set south_area [expr { [dict get $areas south] + $table_width * $table_height }]
 set lane_area [dict get $areas lane]
 set band_total [expr { $witness_y - $core_y0 - $streamer_height - 3 * $halo_y }]
 set south_height [expr { $band_total * $south_area / ($south_area + $lane_area) }]
+
+# With CQE_BAND_SPLIT = rows, each side counts every row that it can use: the
+# south band less the table with its halo, the lane band with the streamer
+# row's ends, so that both sides stand at the same density before the grid
+# step.
+if { [info exists ::env(CQE_BAND_SPLIT)] && $::env(CQE_BAND_SPLIT) eq "rows" } {
+  set halo_x $::env(MACRO_ROWS_HALO_X)
+  set streamer_row_width [expr { [llength $streamers] / 2 * (2 * $streamer_width + $channel) }]
+  set ends_area [expr { max(0.0, $core_width - $streamer_row_width - 2 * $halo_x) * $streamer_height }]
+  set table_block [expr { ($table_width + $halo_x) * ($table_height + $halo_y) }]
+  set south_cells [dict get $areas south]
+  set south_height [expr { ($south_cells * ($band_total * $core_width + $ends_area) + $lane_area * $table_block) \
+    / ($core_width * ($south_cells + $lane_area)) }]
+}
 set south_height [expr { max($south_height, $table_height + 2 * $halo_y) }]
 set streamer_y [expr { $core_y0 + round(($south_height + $halo_y) / $grid_y) * $grid_y }]
+
+if { [info exists ::env(CQE_BAND_SPLIT)] && $::env(CQE_BAND_SPLIT) eq "rows" } {
+  set south_rows [expr { $streamer_y - $halo_y - $core_y0 }]
+  set lane_room [expr { ($band_total - $south_rows) * $core_width + $ends_area }]
+  utl::info FLW 9022 [format "Band split by rows: south %.2f um of rows at %.1f%%, lane side %.0f um2 at %.1f%%." \
+    $south_rows [expr { 100.0 * $south_cells / ($south_rows * $core_width - $table_block) }] \
+    $lane_room [expr { 100.0 * $lane_area / $lane_room }]]
+}
 utl::info FLW 9020 [format "Bands: south %.1f um2 under %.2f um, lane %.1f um2." \
   $south_area [expr { $streamer_y - $core_y0 }] $lane_area]
 

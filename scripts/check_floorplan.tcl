@@ -59,18 +59,41 @@ proc met { key message } {
   }
 }
 
-# flow settings, as the last assignment in the flow's configuration
+# flow settings, as the last assignment in the flow's configuration or in a
+# file that it includes from its own folder
+proc read_settings { path } {
+  set lines {}
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if { [regexp {^\s*-?include\s+.*?([^/\s)]+\.mk)\s*$} $line -> included] } {
+      lappend lines {*}[read_settings [file join [file dirname $path] $included]]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $config
+  return $lines
+}
+set setting_lines [read_settings $::env(FLOW_CONFIG)]
 proc setting { name } {
   set value ""
-  set config [open $::env(FLOW_CONFIG)]
-  foreach line [split [read $config] \n] {
+  foreach line $::setting_lines {
     if { [regexp "^\\s*(?:override\\s+)?(?:export\\s+)?$name\\s*\[:?\]?=\\s*(.*?)\\s*$" $line -> found] } {
       set value $found
     }
   }
-  close $config
   return $value
 }
+
+# A level in its own outline has its own utilization band and abstract, and
+# its pins keep the released order and layers at places of their own.
+if { [setting CQE_UTILIZATION_TARGET] ne "" } {
+  set utilization_target [setting CQE_UTILIZATION_TARGET]
+}
+if { [setting CQE_REFERENCE_LEF] ne "" } {
+  set reference_lef [setting CQE_REFERENCE_LEF]
+}
+set pin_places [expr { [setting CQE_PIN_PLACES] eq "abstract" ? "abstract" : "order" }]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -477,7 +500,8 @@ if { ![file readable $reference_pin_order] } {
         fail "pin [expr { $i + 1 }] along the edges is '$name' in the layout, '$port' in $reference_pin_order"
       }
       incr misplaced
-    } elseif { $layer ne $layout_layer || $edge ne $layout_edge || abs($x - $layout_x) > 1.0 / $dbu + 1e-9 } {
+    } elseif { $layer ne $layout_layer || $edge ne $layout_edge \
+      || ($pin_places eq "order" && abs($x - $layout_x) > 1.0 / $dbu + 1e-9) } {
       if { $misplaced < 5 } {
         fail [format "%s is on %s at %.3f um on the %s edge, %s has %s at %.3f um on the %s edge" $name \
           $layout_layer $layout_x $layout_edge $reference_pin_order $layer $x $edge]
@@ -488,7 +512,11 @@ if { ![file readable $reference_pin_order] } {
   if { $misplaced > 0 } {
     fail "$misplaced of $count pins differ from the pin order $reference_pin_order"
   } else {
-    pass "$count pins in the order, on the layers and at the places of $reference_pin_order"
+    if { $pin_places eq "order" } {
+      pass "$count pins in the order, on the layers and at the places of $reference_pin_order"
+    } else {
+      pass "$count pins in the order and on the layers of $reference_pin_order, at the places of $reference_lef"
+    }
   }
 }
 
