@@ -9,7 +9,7 @@ started=$SECONDS
 
 # CI_LEVELS narrows a run by hand. A level left out is counted as a failed
 # step, so that such a run never passes.
-all_levels="cqe cqe_eco1 cqe_fast cqe_fast_eco1"
+all_levels="cqe cqe_eco1 cqe_fast cqe_fast_eco1 cqe_compact"
 levels=${CI_LEVELS:-$all_levels}
 
 selected() {
@@ -52,8 +52,9 @@ not_run() {
 }
 
 # The function sign-off of one level: lock, design and bench, with the
-# mutants and coverage once for each RTL and bench, on the base grade, since
-# both grades share them.
+# mutants and coverage once for each RTL and bench, on cqe and cqe_eco1, since
+# cqe_fast shares both with cqe, and cqe_fast_eco1 and cqe_compact with
+# cqe_eco1.
 function_steps() {
   local level=$1
   if ! selected "$level"; then
@@ -61,8 +62,19 @@ function_steps() {
     return
   fi
   local checks=lock,design,bench
-  [[ $level == cqe_fast* ]] || checks=$checks,coverage,mutants
+  [[ $level == cqe_fast* || $level == cqe_compact ]] || checks=$checks,coverage,mutants
   step "$level function" function_sign_off "$level" "$checks"
+}
+
+level_settings() {
+  local level=$1
+  local grade=base
+  local eco=
+  local area=
+  [[ $level == cqe_fast* ]] && grade=fast
+  [[ $level == *_eco1 ]] && eco=eco1
+  [[ $level == cqe_compact ]] && area=compact
+  settings=(CQE_GRADE=$grade CQE_ECO=$eco CQE_AREA=$area FLOW_THREADS=$layout_threads CHECKS_THREADS=$checks_threads)
 }
 
 # The layout of one level: synthesis with its threshold mix and proof, the
@@ -70,47 +82,37 @@ function_steps() {
 # netlist. Scan shift and four-state follow as the level's own checks.
 layout_steps() {
   local level=$1
-  local grade=base
-  local eco=
-  [[ $level == cqe_fast* ]] && grade=fast
-  [[ $level == *_eco1 ]] && eco=eco1
-  local settings=(CQE_GRADE=$grade CQE_ECO=$eco FLOW_THREADS=$layout_threads CHECKS_THREADS=$checks_threads)
+  local settings
+  level_settings "$level"
   step "$level synthesis" make --no-print-directory synth vtmix equiv "${settings[@]}"
   step "$level layout" make --no-print-directory flow-ci "${settings[@]}"
 }
 
 own_steps() {
   local level=$1
-  local grade=base
-  local eco=
-  [[ $level == cqe_fast* ]] && grade=fast
-  [[ $level == *_eco1 ]] && eco=eco1
-  local settings=(CQE_GRADE=$grade CQE_ECO=$eco FLOW_THREADS=$layout_threads CHECKS_THREADS=$checks_threads)
+  local settings
+  level_settings "$level"
   step "$level scan-shift" make --no-print-directory scan-shift "${settings[@]}"
   step "$level four-state" make --no-print-directory xcheck "${settings[@]}"
 }
 
-# A grade's layouts: the released level, then its ECO level, which starts
-# from the released routed database. The released level's own checks run
-# beside the ECO level's synthesis and layout, which write only the ECO
-# level's folders.
+# Layouts in series: an ECO level starts from the released routed database
+# before it. Each level's own checks run beside the next level's synthesis
+# and layout, which write only that level's folders.
 layout_chain() {
-  local released=$1
-  local eco=$2
   local own=
-  if selected "$released"; then
-    layout_steps "$released"
-    own_steps "$released" &
-    own=$!
-  else
-    step "$released" not_run "$released"
-  fi
-  if selected "$eco"; then
-    layout_steps "$eco"
-    own_steps "$eco"
-  else
-    step "$eco" not_run "$eco"
-  fi
+  for level in "$@"; do
+    if selected "$level"; then
+      layout_steps "$level"
+      if [ -n "$own" ]; then
+        wait "$own"
+      fi
+      own_steps "$level" &
+      own=$!
+    else
+      step "$level" not_run "$level"
+    fi
+  done
   if [ -n "$own" ]; then
     wait "$own"
   fi
@@ -122,17 +124,16 @@ function_chain() {
   done
 }
 
-# A pipeline runs on its own cores: one grade's layouts in series, and beside
-# them the function sign-off of two levels in series, each at half the
+# A pipeline runs on its own cores: layouts in series, and beside them the
+# function sign-off of two or three levels in series, each at half the
 # pipeline's threads. Tools that choose their thread count from the cores
 # they may use (signoff's early run) or that fix it at eight (synthesis, the
 # equivalence checker) stay within the pipeline's cores too.
 pipeline() {
   local name=$1
   local cores=$2
-  local released=$3
-  local eco=$4
-  shift 4
+  local layouts=$3
+  shift 3
   local count
   count=$(echo "$cores" | tr ',' '\n' | wc -l)
   layout_threads=$(((count + 1) / 2))
@@ -143,10 +144,11 @@ pipeline() {
   if command -v taskset > /dev/null; then
     taskset -pc "$cores" $BASHPID > /dev/null
   fi
-  layout_chain "$released" "$eco" &
-  local layouts=$!
+  # shellcheck disable=SC2086
+  layout_chain $layouts &
+  local chain=$!
   function_chain "$@"
-  wait "$layouts"
+  wait "$chain"
 }
 
 # the cores, split between the two pipelines
@@ -157,23 +159,23 @@ second_cores=$(IFS=,; echo "${cores[*]:half}")
 second_cores=${second_cores:-$first_cores}
 checks_threads=2
 echo "ci: levels $levels"
-echo "ci: cores $first_cores: layouts of cqe and cqe_eco1, function sign-off of cqe and cqe_fast"
-echo "ci: cores $second_cores: layouts of cqe_fast and cqe_fast_eco1, function sign-off of cqe_eco1 and cqe_fast_eco1"
+echo "ci: cores $first_cores: layouts of cqe, cqe_eco1 and cqe_compact, function sign-off of cqe and cqe_fast"
+echo "ci: cores $second_cores: layouts of cqe_fast and cqe_fast_eco1, function sign-off of cqe_eco1, cqe_fast_eco1 and cqe_compact"
 
-# reference models, before the pipelines, since the ECO's copy in build/ that
-# the model check makes is read by both ECO pipelines
+# reference models, before the pipelines, since the patched copy in build/
+# that the model check makes is read by the levels of both pipelines
 results=$logs/results-model.txt
 : > "$results"
 step "model tests" sh -c 'python3 scripts/check_python.py && python3 -m pytest -q -p no:cacheprovider model'
 step "model cases" make --no-print-directory model
-if selected cqe_eco1 || selected cqe_fast_eco1; then
+if selected cqe_eco1 || selected cqe_fast_eco1 || selected cqe_compact; then
   step "eco1 model cases" make --no-print-directory eco-model
 fi
 
 trap 'trap - INT TERM; kill 0' INT TERM
-pipeline first "$first_cores" cqe cqe_eco1 cqe cqe_fast &
+pipeline first "$first_cores" "cqe cqe_eco1 cqe_compact" cqe cqe_fast &
 first=$!
-pipeline second "$second_cores" cqe_fast cqe_fast_eco1 cqe_eco1 cqe_fast_eco1 &
+pipeline second "$second_cores" "cqe_fast cqe_fast_eco1" cqe_eco1 cqe_fast_eco1 cqe_compact &
 second=$!
 stopped=()
 wait $first || stopped+=("first")
