@@ -192,6 +192,14 @@ flow-route-check: $(if $(FLOW_BUILT),,flow-final)
 	cat $(foreach m,$(FLOW_MODES),$(FLOW_REPORTS)/route_check_$(m).txt)
 	$(foreach m,$(FLOW_MODES),grep -q '^ROUTE CHECK PASSED' $(FLOW_REPORTS)/route_check_$(m).txt &&) true
 
+# global-route congestion at the witness channel mouths and over the banks
+.PHONY: flow-mouths
+flow-mouths:
+	test -s $(FLOW_RESULTS)/5_1_grt.odb
+	CQE_GRT_DB=$(FLOW_RESULTS)/5_1_grt.odb CQE_MOUTH_REPORT=$(FLOW_REPORTS)/mouth_congestion.txt \
+		$(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(abspath flow/mouth_congestion.tcl) > /dev/null
+	cat $(FLOW_REPORTS)/mouth_congestion.txt
+
 # constraints and taps of the placed layout, before routing
 .PHONY: flow-early
 flow-early: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
