@@ -2,7 +2,7 @@
 Flathead-CQE design review
 ==========================
 
-The plan was reviewed against the requirements alone by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R11 were found on the plan and findings S1 to S5 on the plan with those fixes. Finding S6 was found on the change to the scan chains that balances them through a lockup latch, reviewed against the requirements and the plan before the chains were changed. Findings G1 to G6 were found on the specification of the speed grade ``cqe_fast``, read against the requirements and the plan with the timing of release 1.0's RTL laid out at 0.833 ns, before any change for the grade. Findings E1 to E4 were found on the plan of functional ECO 1, and findings E5 to E9 on the specification's section on ECO 1 with those fixes, read against the requirements and the plan with the released RTL and databases before the patch was written. Every fix is part of the Flathead-CQE specification and the Flathead-CQE interface.
+The plan was reviewed against the requirements alone by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R11 were found on the plan and findings S1 to S5 on the plan with those fixes. Finding S6 was found on the change to the scan chains that balances them through a lockup latch, reviewed against the requirements and the plan before the chains were changed. Findings G1 to G6 were found on the specification of the speed grade ``cqe_fast``, read against the requirements and the plan with the timing of release 1.0's RTL laid out at 0.833 ns, before any change for the grade. Findings E1 to E4 were found on the plan of functional ECO 1, and findings E5 to E9 on the specification's section on ECO 1 with those fixes, read against the requirements and the plan with the released RTL and databases before the patch was written. Findings C1 to C5 were found on the plan of the area recovery level ``cqe_compact``, read against the requirements, the plan, the level's proposed limits, the released floorplan scripts and a fresh build of ``cqe``. Findings C6 to C12 were found on the specification's section on ``cqe_compact``, read against the requirements and the plan after the first trial layout of the level and before its closure. Every fix is part of the Flathead-CQE specification and the Flathead-CQE interface.
 
 The last column names the testbench run (``+test=NAME``) or other check that covers each finding. A finding's coverage is only as good as that run or check. Every one of the twelve bench runs passed in the release run of release 1.0 (commit a0ac153), which the run table records, as did the routed timing in both modes. The floorplan and scan target check and the scan-shift check pass with the chains balanced. For release 1.1 the same holds for both levels in their recorded runs (commit 4757a01), which also cover findings G1 to G6: hold at FF +9.2 ps for ``cqe`` and +6.5 ps for ``cqe_fast``, setup at SS +41.0 ps and +23.5 ps, and the grade's floorplan check with release 1.0's die, pins and pin order. Findings E1 to E9 are covered by the ECO levels' patched bench (every run passed in the sign-off bench and in ``make bench CQE_ECO=eco1``), the patched model's tests, the ECO stage's own figures (run 015) and the recorded sign-off of both ECO levels (run 016, commit 682ff4d), whose frozen check and goals passed.
 
@@ -175,3 +175,63 @@ The last column names the testbench run (``+test=NAME``) or other check that cov
      - low
      - The frozen table keeps exactly M8, M9, V7 and V8.
      - the sign-off's frozen check on both ECO levels
+   * - C1
+     - The requirements size the outline at 66% utilization, and the floorplan check holds 66 +/- 2. At a 36,416 um2 core, release 1.1's 14,766 um2 of placed cells and 11,597 um2 of macros give 72.4%, and at 66% the core holds only 12,437 um2 of cells. The level cannot meet both 66% and a smaller die without a change of RTL.
+     - high
+     - The released levels keep 66%. ``cqe_compact`` is denser on purpose, with its own utilization band (70% +/- 2) derived in the specification, and every other target of ``cqe``.
+     - the floorplan check of ``cqe_compact`` with its own band, and the sign-off's goal on the die (run 018)
+   * - C2
+     - Release 1.1's band split counts only the bands' rows. At 83.4 um of bands the south band stands at 83% at placement while the lane side with the streamer row's ends is at 69%.
+     - medium
+     - The die goal is 39,100 um2 (core 216.00 x 172.80 um), and the split counts every row that each side can use (``CQE_BAND_SPLIT = rows``).
+     - the placed density of each region, in run 018 and in the level's floorplan check
+   * - C3
+     - Over a bank M1 to M4 are blocked and M6 is the only horizontal layer, and release 1.1 already overflows M6 by one track at bank 7's pin edge. Return data routed over the banks would add to it.
+     - medium
+     - No wires are planned over the banks. The return data leaves the channels southward, and the global-route map at the channel mouths is compared with that of ``cqe`` before detailed routing.
+     - the mouth and bank figures of both levels in run 018; router violations 0
+   * - C4
+     - The hold buffers (about 2,050 cells) and most repair buffers are added after the placement that the floorplan check measures, so a recovery planned on them does not move the checked figure.
+     - low
+     - Recovery is planned mostly in synthesis, and each lever is counted at placement and in the final layout.
+     - cell area by source and the lever table in run 018
+   * - C5
+     - The static drop limit is shared with the chip top. At the same power the compact level drops more, and a chip top that keeps release 1.1's remainder overruns 3%.
+     - low
+     - The integration notes give the level's own drop and what it leaves the chip top.
+     - sign-off ir on ``cqe_compact``; the integration notes
+   * - C6
+     - After the 2.16 um grid step the split leaves the lane side at 73.1% at the floorplan, and placement adds about 3.5%, so the lane side would stand near 75.7%, above the plan's limit of about 75%, with no check to see it. The split's log gave the densities before the step.
+     - medium
+     - The floorplan check of the level measures each region's placed density and fails above 76%, and the split logs the densities after the grid step. The placed figures decide, since the placer does not keep units on their sides.
+     - the level's floorplan check; run 018 (south band 75.0%, lane band 70.2%, the streamer row's ends 56.4% and 74.9%)
+   * - C7
+     - The specification named recovery levers without values, none was set in the flow, and the 69.4% with 3% recovered rested on no measurement. A lower hold margin or synthesis derate takes time from margins that the sign-off needs (fast-corner hold reads 1 to 3 ps worse at sign-off; 5% of 723 ps is about the setup slack of ``cqe_eco1``).
+     - medium
+     - Each lever was built and measured at placement and final with its timing cost, and only the one that gains without a cost was kept (global placement without timing-driven buffering). The hold margin stays 10 ps and the derate 5%.
+     - the lever table in the specification and run 018
+   * - C8
+     - The split moves the band edge, so the lane band goes from 36.96 um to 28.32 um while the crossbar's wiring stays, and the mouth comparison gave no figure to accept.
+     - medium
+     - The specification states the loss. The criterion is router violations 0 and no overflow over the banks on M6 above ``cqe``'s, and the fallback is to move the south band's content.
+     - the global-route comparison of the mouths and banks in run 018; router violations 0
+   * - C9
+     - The drop is shared with the chip top, and the level's measured figure can exceed the scaled estimate of 0.96%, so a chip top built to the released remainder can overrun 3% in total.
+     - low
+     - Partly taken. The integration notes give the level's measured drop and the remainder from it. No fixed share is set, since the block's limit is the requirements' 3% per rail.
+     - sign-off ir on ``cqe_compact``; the integration notes
+   * - C10
+     - The level's flow limits every net but the clocks to 64 loads, which the specification did not say, while the floorplan check holds only the scan enable nets to 64.
+     - low
+     - The specification gives the limit and its reason: the only net above 64 loads in the trial was a scan enable net.
+     - the floorplan check's scan enable item
+   * - C11
+     - The level's Liberty views, abstract and pin places are new, the ``fab_clk`` insertion delay that the link budgets refer to changes, and the abstract that the floorplan check reads does not exist until the first routed views are committed.
+     - low
+     - The integration notes list what changes for the chip top, with the level's clock arrivals from its clock report, and the views in ``views/cqe_compact`` are committed from the closed layout and checked by the sign-off's rebuilt items.
+     - the sign-off's rebuilt items on ``cqe_compact``; the integration notes
+   * - C12
+     - The bands paragraph put the lane side near 69% under release 1.1's split in the new core; with the row ends it is 62%, the lane band alone 78% and the south band 79%. It also gave both sides the same density after the split, which holds only before the grid step.
+     - low
+     - The paragraph gives the corrected figures and the densities after the grid step.
+     - the specification's section on ``cqe_compact``

@@ -703,6 +703,174 @@ Goals
 
 The ECO levels' sign-off configurations add goals on the frozen check's figures, derived from the change. ``cells_moved`` is 0, because no released cell may move. ``cells_added`` counts the new logic cells and buffers: the edit's cells (about 300, of which 41 flops, since the new emit condition changes the capture of every status register bit and the word 3 select adds 24 gates), one isolating buffer for each released net with new loads and short slack (at most about 70 of the nets that gain loads), and the repair's few buffers, so at most 450. ``cells_removed`` counts the released gates that the edit replaces, about 100, so at most 150. The frozen check takes fill and decap cells as no change, so the fill that new cells displace (300 to 450 cells) and the fill that plugs the gaps beside them are counted by the ECO stage only. ``nets_rerouted`` counts the nets of the new cells, the nets whose pins change, the clock leaves and scan enables that gain sinks (about 600 together) and the neighbours that the router moves, so at most 1,000. The limits of each released level hold unchanged.
 
+Area recovery level cqe_compact
+===============================
+
+Release 1.3 is the level ``cqe_compact``: release 1.2's function, ECO 1 included, in an outline 5.2% smaller than that of ``cqe``, at the same clocks, budgets and targets. It is a full implementation from synthesis to GDS of the released RTL with the patch set in ``eco/eco1/`` applied to a copy, judged by the patched testbench, and it takes nothing from the released layouts but their scripts and the pin order. The RTL and the patch set are those of release 1.2, and no script changes the released levels' builds: the level's settings are in its own design file and its flow settings ``flow/compact.mk``, which include those of ``cqe`` and set only what differs, and every new behaviour of a shared script is selected by a setting that the released levels do not set. The level is built with ``CQE_AREA=compact`` and laid out as the flow variant ``compact``.
+
+The released levels keep the requirements' 66% utilization. This level is denser on purpose. It gives up free area, and with it routing room and room for later ECOs, for die area, and every other target and budget of ``cqe`` holds. Its sign-off limits are those of ``cqe`` with a die of at most 39,100 um2.
+
+Outline
+-------
+
+The tiers, macro rows, channels, halos and taps are placed by the released scripts, by query of the outline, so only the outline is new.
+
+.. list-table:: Derived sizes of cqe_compact
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - core width
+     - 500 x 0.432 um
+     - 216.00 um
+   * - core height
+     - 80 x 2.16 um
+     - 172.80 um
+   * - die
+     - core and 2.16 um on every side, 220.32 / 177.12 = 1.2439 (0.5% from 1.25)
+     - 220.32 um x 177.12 um = 39,023 um2
+   * - core area
+     - 216.00 x 172.80
+     - 37,325 um2
+   * - witness row with its halo, free of cells
+     - 216.00 x (42 + 1.08)
+     - 9,305 um2
+   * - witness row ends
+     - (216.00 - 197.76) / 2, under the 14 um that a tapped row piece needs
+     - 9.12 um
+   * - streamer row ends, beside the halos
+     - (216.00 - 165.76) / 2 - 2.16
+     - 22.96 um, 1,929 um2 on both sides
+   * - band rows between the macro rows
+     - 172.80 - 2 x 42 - 3 x 1.08
+     - 85.56 um
+   * - table SRAM with its halo
+     - (16.72 + 2.16) x (21.6 + 1.08)
+     - 428 um2
+
+Bands
+-----
+
+Release 1.1's floorplan script splits the band rows by the two sides' cell areas and counts only the bands' own rows. In the smaller core that split would put the south band at 79% and the lane band alone at 78%, with the streamer row's ends (1,929 um2) left out of the count. With the setting ``CQE_BAND_SPLIT = rows`` the script counts every row that each side can use, the south band less the table with its halo and the lane band with the streamer row's ends, and splits so that both sides stand at the same density. The split then goes to the 2.16 um grid, as in release 1.1, and the script logs both sides' densities after that step.
+
+.. list-table:: Bands of cqe_compact
+   :header-rows: 1
+   :widths: 22 22 16 20 20
+
+   * - Region
+     - y (um)
+     - Rows (um)
+     - Room for cells (um2)
+     - Cells at the floorplan (um2)
+   * - south band
+     - 2.16 to 59.40
+     - 57.24
+     - 11,936
+     - 8,358
+   * - streamer row
+     - 60.48 to 102.48
+     - 42.00
+     - 1,929 at its ends
+     - with the lane band
+   * - lane band
+     - 103.56 to 131.88
+     - 28.32
+     - 6,117
+     - 5,883 with the row's ends
+   * - witness row
+     - 132.96 to 174.96
+     - 42.00
+     - none
+     - none
+
+The cell areas at the floorplan are those that the script finds behind each side's registers after the scan swap, before taps and repair. The exact split is 56.27 um of south rows with both sides at 71.3%, and the grid step to 57.24 um puts the south band at 70.0% and the lane side (8,046 um2) at 73.1%. The lane band loses 8.64 um of height against ``cqe`` (28.32 um against 36.96 um), and with it about a quarter of its horizontal tracks, while the south band gains 4.32 um. The placer does not keep each unit on its side, so the densities that count are the placed ones. The floorplan check of the level measures the placed density of each region (south band, lane band, each end of the streamer row) from the placed layout and fails above 76% (``CQE_REGION_DENSITY_MAX``), the plan's limit of about 75% with the width of one rounding step. Should a region fail, the south band's content moves, not the outline.
+
+Utilization and cell area
+-------------------------
+
+The floorplan check counts the cells at placement, taps included, and the macros over the core. The first trial placement of this level placed 14,745 um2 of cells, against 14,783 um2 for ``cqe``, so the level stands at (14,745 + 11,597) / 37,325 = 70.6%, and at 69.4% with 3% of the cell area recovered. The level's utilization band for the floorplan check is 70% +/- 2, the released levels' tolerance about the level's own target. The region limit above bounds the density where cells stand.
+
+Half of the synthesized cell area is flip-flops, which the register policy keeps as written and the scan swap enlarges by 0.073 um2 each. The rest is combinational logic, mapped for area first and sized for the clock. Cell area is recovered in synthesis and layout only, never in the RTL. Each lever below was built on the same netlist and outline and measured at placement and in the final layout (run 018).
+
+.. list-table:: Recovery levers
+   :header-rows: 1
+   :widths: 32 38 30
+
+   * - Lever
+     - Effect
+     - Taken
+   * - synthesis at higher effort, with the area goal, or with the estimate's figures for crowded pins and table banks
+     - the same netlist, byte for byte
+     - no
+   * - synthesis with 3% in place of 5% of path derate
+     - 14 um2 less, paths built 20 ps closer to the clock
+     - no
+   * - synthesis that may join equal registers
+     - 64 um2 less (0.5%), with registers that the sign-off's register check can no longer match to the RTL
+     - no
+   * - global placement without its timing-driven buffering
+     - 221 um2 less at placement (1.5%), 46 um2 more in the final layout, setup +4.5 ps at SS
+     - yes (``GPL_TIMING_DRIVEN = 0``)
+   * - the layout tool's own setting that spends slack on area
+     - 11 um2 less at placement, 77 um2 more in the final layout, setup -8.2 ps
+     - no
+   * - power recovery after global route
+     - no cell changed
+     - no
+   * - hold margin of 5 ps in place of 10 ps
+     - 20 hold buffers fewer (2 um2), hold at FF 3.9 ps lower
+     - no
+
+Synthesis builds the smallest cell of every function that it maps (the kit's XOR2x2 and OA22x2 are the smallest of their kind), and the clock leaves it nothing to give back, so the synthesized area does not move. The placement figure falls by the buffers that timing-driven global placement adds for its own estimate and that the placed layout keeps. The repair after the tree adds back a little more than that saves, because it buffers the paths that the routed timing needs. Hold buffers (about 2,200 cells, 1.2% of the cell area) and most repair buffers are added after placement, and a denser placement does not remove the shift paths' hold buffers. The recovery at placement is therefore 1.5%, not the 3% that was planned, and the level stands at 70.0% at placement (run 018).
+
+The repair before detailed placement holds every net but the clocks to 64 loads (``flow/resize_pre.tcl``). In the denser rows the slew repair hung 68 scan enable pins on one buffer, against the floorplan check's limit of 64, and that net was the only one other than clocks above 64 loads.
+
+Routing at the channel mouths
+-----------------------------
+
+Over a bank M1 to M4 are blocked and M6 is the only horizontal layer, and release 1.1 overflows it by one track at bank 7's pin edge. The denser bands must not push more wires over the banks. The return data leaves each witness channel southward, and the bank-side request registers stay at the mouths. The global-route map at the eight mouths is compared with that of ``cqe`` before detailed routing, and both maps' figures are in the record.
+
+Pins
+----
+
+The 426 ports keep release 1.1's order from west to east and its layer (M5), spread by the released pin script over the narrower south edge, each link in its own half and every pin on a track clear of the M5 supply straps. The floorplan check holds the order and layers to ``views/cqe/pin_order.csv`` and the places to the level's own abstract in ``views/cqe_compact``.
+
+.. list-table:: Pin spread of cqe_compact, against cqe
+   :header-rows: 1
+   :widths: 26 10 32 32
+
+   * - Group
+     - Pins
+     - x in ``cqe_compact`` (um), pitch
+     - x in ``cqe`` (um), pitch
+   * - test, west end
+     - 17
+     - 2.2 to 17.1, 0.94
+     - 2.2 to 17.1, 0.94
+   * - inbound link
+     - 258
+     - 19.2 to 107.1, 0.34
+     - 19.2 to 110.4, 0.36
+   * - clocks and resets
+     - 4
+     - 107.7 to 112.6
+     - 111.0 to 115.8
+   * - outbound link
+     - 130
+     - 113.1 to 201.2, 0.68
+     - 116.4 to 207.6, 0.71
+   * - test, east end
+     - 17
+     - 203.1 to 218.2, 0.94
+     - 209.6 to 224.7, 0.94
+
+Power, clocks and chains
+------------------------
+
+The supply grid, the macro power figures and the clock tree are those of ``cqe``: LVT tree buffers, each SRAM's clock brought to the registers' mean arrival, and the ``fab_clk`` tree on the fabric port alone. The static drop limit of 3% is shared with the chip top. At the same power in a smaller core the drop rises from 0.91% to about 0.96%, and the integration notes give the chip top what the level's own figure leaves. The 16 chains are rebuilt by the released scripts, balanced within 10%, with ECO 1's 41 registers among the ``core_clk`` flops, and chain 3 keeps its lockup latch from ``fab_clk`` to ``core_clk``.
+
 Verification
 ============
 
