@@ -34,3 +34,8 @@ cqe_fast_eco1,017-release-1.2,738bc14,sign-off (whole; recorded),23.5,,0,6.7,0,0
 cqe_eco1,017-release-1.2,8e9b442,sign-off (release),35.3,,0,9.2,0,0,15118,67.0,runs/017-release-1.2.rst
 cqe_fast_eco1,017-release-1.2,8e9b442,sign-off (release),23.5,,0,6.7,0,0,15246,67.3,runs/017-release-1.2.rst
 cqe,017-release-1.2,8e9b442,sign-off (release),41.0,,0,9.2,0,0,15085,66.9,runs/017-release-1.2.rst
+cqe_compact,018-trial,a1a4207,placement (trial with timing-driven global placement),0,0,0,,,,14745,70.6,runs/018-compact.rst
+cqe_compact,018-trial,a1a4207,final (trial with timing-driven global placement),35.4,203.1,0,10.9,0,0,15103,,runs/018-compact.rst
+cqe_compact,018-closed,73a6a16,placement,-428.3,0,-332879.4,,,,14524,70.0,runs/018-compact.rst
+cqe_compact,018-closed,73a6a16,global route,,,,,0 (242 edges over adjusted capacity with free tracks),,,,runs/018-compact.rst
+cqe_compact,018-closed,73a6a16,final,39.9,204.3,0,10.7,0,0,15149,,runs/018-compact.rst
