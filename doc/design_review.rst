@@ -4,7 +4,7 @@ Flathead-CQE design review
 
 The plan was reviewed against the requirements alone by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R11 were found on the plan and findings S1 to S5 on the plan with those fixes. Finding S6 was found on the change to the scan chains that balances them through a lockup latch, reviewed against the requirements and the plan before the chains were changed. Findings G1 to G6 were found on the specification of the speed grade ``cqe_fast``, read against the requirements and the plan with the timing of release 1.0's RTL laid out at 0.833 ns, before any change for the grade. Findings E1 to E4 were found on the plan of functional ECO 1, and findings E5 to E9 on the specification's section on ECO 1 with those fixes, read against the requirements and the plan with the released RTL and databases before the patch was written. Findings C1 to C5 were found on the plan of the area recovery level ``cqe_compact``, read against the requirements, the plan, the level's proposed limits, the released floorplan scripts and a fresh build of ``cqe``. Findings C6 to C12 were found on the specification's section on ``cqe_compact``, read against the requirements and the plan after the first trial layout of the level and before its closure. Every fix is part of the Flathead-CQE specification and the Flathead-CQE interface.
 
-The last column names the testbench run (``+test=NAME``) or other check that covers each finding. A finding's coverage is only as good as that run or check. Every one of the twelve bench runs passed in the release run of release 1.0 (commit a0ac153), which the run table records, as did the routed timing in both modes. The floorplan and scan target check and the scan-shift check pass with the chains balanced. For release 1.1 the same holds for both levels in their recorded runs (commit 4757a01), which also cover findings G1 to G6: hold at FF +9.2 ps for ``cqe`` and +6.5 ps for ``cqe_fast``, setup at SS +41.0 ps and +23.5 ps, and the grade's floorplan check with release 1.0's die, pins and pin order. Findings E1 to E9 are covered by the ECO levels' patched bench (every run passed in the sign-off bench and in ``make bench CQE_ECO=eco1``), the patched model's tests, the ECO stage's own figures (run 015) and the recorded sign-off of both ECO levels (run 016, commit 682ff4d), whose frozen check and goals passed.
+The last column names the testbench run (``+test=NAME``) or other check that covers each finding. A finding's coverage is only as good as that run or check. Every one of the twelve bench runs passed in the release run of release 1.0 (commit a0ac153), which the run table records, as did the routed timing in both modes. The floorplan and scan target check and the scan-shift check pass with the chains balanced. For release 1.1 the same holds for both levels in their recorded runs (commit 4757a01), which also cover findings G1 to G6: hold at FF +9.2 ps for ``cqe`` and +6.5 ps for ``cqe_fast``, setup at SS +41.0 ps and +23.5 ps, and the grade's floorplan check with release 1.0's die, pins and pin order. Findings E1 to E9 are covered by the ECO levels' patched bench (every run passed in the sign-off bench and in ``make bench CQE_ECO=eco1``), the patched model's tests, the ECO stage's own figures (run 015) and the recorded sign-off of both ECO levels (run 016, commit 682ff4d), whose frozen check and goals passed. Findings C1 to C12 are covered by the layout records of ``cqe_compact`` (run 018) and by the recorded run of all five levels (run 019, commit 2942847), in which ``cqe_compact`` gave SIGNOFF PASS with its floorplan check, its region densities and its goal on the die.
 
 .. list-table::
    :header-rows: 1

@@ -147,6 +147,22 @@ What changes for the chip top:
 - Timing views. Of the 2,284 arcs of each corner, ``cqe_eco1`` moves 7 at SS by more than 1 ps and none at TT or FF: the minimum period of ``core_clk`` by +20.2 ps, since a new capture path now sets it, the clock-to-output of ``scan_out[10]`` by about 1.2 ps and the minimum pulse width by 1.1 ps. ``cqe_fast_eco1`` moves 9 arcs at SS, 8 at TT and 8 at FF, all on the scan inputs ``scan_in[8]`` and ``scan_in[9]`` (setup up to +4.2 ps, hold down to -3.8 ps at SS), whose first flops sit on leaves that gained new sinks, and the minimum pulse width by 1.0 ps. No functional port's arc moves by 1 ps. The lists are in each set's ``liberty_changes_*.txt`` (recorded run 016).
 - Netlist, DEF, GDS and SPEF are those of the ECO levels. The standalone constraints keep their form, with the port budgets of the ECO layout's clock arrivals.
 
+Release 1.3: cqe_compact
+========================
+
+Release 1.3 is the level ``cqe_compact``: the function of ``cqe_eco1`` (release 1.2, ECO 1 included) laid out afresh in a die 5.2% smaller, at the same clocks and budgets. It replaces ``cqe_eco1`` at the chip top, but not in its place: the outline, the abstract, the pin positions and the timing views are new, so the chip top places the level afresh. ``make handoff CQE_AREA=compact`` builds its set into ``build/handoff/cqe_compact``, with the same files as ``cqe``'s.
+
+What changes for the chip top, against ``cqe_eco1``:
+
+- Outline. The die is 220.32 um by 177.12 um (39,023 um2, against 226.80 um by 181.44 um), 1.2439 wide to 1 high, with the core 2.16 um inside on every side. Sixteen copies save 34,040 um2 at the chip top. The LEF abstract is ``views/cqe_compact/cqe.lef``.
+- Pin positions. The 426 pins keep release 1.1's order from west to east and their layer (M5), spread over the narrower south edge by the same rule, each link in its own half and every pin clear of the M5 supply straps. The inbound link spans 19.2 um to 107.1 um (pitch 0.34 um), the clocks and resets 107.7 um to 112.6 um, the outbound link 113.1 um to 201.2 um (pitch 0.68 um), and the scan pins 2.2 um to 17.1 um and 203.1 um to 218.2 um. The positions are in ``views/cqe_compact/pin_order.csv``, and the stop's wiring must follow them.
+- Timing views. Almost every arc moves by more than 1 ps (2,187 of 2,284 at SS), since the block is laid out afresh. The clock trees are longer: the mean insertion delay of ``fab_clk`` is 226.3 ps at SS and 130.8 ps at FF (``cqe``: 196.1 ps and 114.0 ps), and that of ``core_clk`` 266.6 ps and 156.9 ps (258.7 ps and 154.4 ps). The link budgets count from the mean ``fab_clk`` arrival at the link registers, so the chip top balances the fabric stop's clock to the block's ``fab_clk`` pin plus 226.3 ps at SS and 130.8 ps at FF. These are from the clock report of the level's hand-off set at commit 73a6a16.
+- Scan. The 16 chains are rebuilt from the level's own placement, 1,347 or 1,348 flops each, with ECO 1's 41 registers among the ``core_clk`` flops. Chains 0 to 2 hold ``fab_clk`` flops and chain 3 passes the lockup latch, as in ``cqe``. Test patterns are generated from the level's own ``scan_order.csv``.
+- Static drop. The level's own drop is 0.97% (6.8 mV) on the worst rail in the recorded run of release 1.3 (run 019), against 0.91% for ``cqe_eco1``, so the chip top's grid and bumps may drop about 2.0% of the supply at the block's M9 straps. The figure is an estimate, because the SRAM power is the stated one.
+- Netlist, DEF, GDS and SPEF are the level's own.
+
+What does not change: the function and the interface (those of ``cqe_eco1``), the pin order and layer, the port budgets, the modes, the clocks and their periods, the supplies and the grid on M8 and M9 with its strap pitch, and the routing layers.
+
 Known limits
 ============
 

@@ -869,7 +869,53 @@ The 426 ports keep release 1.1's order from west to east and its layer (M5), spr
 Power, clocks and chains
 ------------------------
 
-The supply grid, the macro power figures and the clock tree are those of ``cqe``: LVT tree buffers, each SRAM's clock brought to the registers' mean arrival, and the ``fab_clk`` tree on the fabric port alone. The static drop limit of 3% is shared with the chip top. At the same power in a smaller core the drop rises from 0.91% to about 0.96%, and the integration notes give the chip top what the level's own figure leaves. The 16 chains are rebuilt by the released scripts, balanced within 10%, with ECO 1's 41 registers among the ``core_clk`` flops, and chain 3 keeps its lockup latch from ``fab_clk`` to ``core_clk``.
+The supply grid, the macro power figures and the clock tree are those of ``cqe``: LVT tree buffers, each SRAM's clock brought to the registers' mean arrival, and the ``fab_clk`` tree on the fabric port alone. The static drop limit of 3% is shared with the chip top. At the same power in a smaller core the drop rises from 0.91% to about 0.96% by the plan's scaling, and to 0.97% in the recorded run (run 019), and the integration notes give the chip top what the level's own figure leaves. The 16 chains are rebuilt by the released scripts, balanced within 10% (1,347 or 1,348 flops each in run 018), with ECO 1's 41 registers among the ``core_clk`` flops, and chain 3 keeps its lockup latch from ``fab_clk`` to ``core_clk``. The clock trees come out longer than in ``cqe``, since the fabric port and the lanes are spread over a lower band: the mean ``fab_clk`` insertion delay is 226.3 ps at SS against 196.1 ps, and the link budgets count from it.
+
+Against cqe_eco1
+----------------
+
+The table compares the level with release 1.2's ``cqe_eco1``, which has the same function, clocks and budgets. Layout figures are the flow's and the project's measuring scripts at commit 73a6a16 (run 018), and sign-off figures are those of the recorded run of release 1.3 (run 019).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``cqe_eco1``
+     - ``cqe_compact``
+   * - die (um)
+     - 226.80 x 181.44 = 41,150.6 um2
+     - 220.32 x 177.12 = 39,023.1 um2
+   * - core (um)
+     - 222.48 x 177.12 = 39,405.7 um2
+     - 216.00 x 172.80 = 37,324.8 um2
+   * - synthesized cell area (run 018)
+     - 12,704 um2 (``cqe``'s netlist, which the ECO edits in the layout)
+     - 12,669 um2 (the patched RTL's netlist)
+   * - cells at placement, of which scan swap, repair and port buffers, taps and row ends (run 018)
+     - 14,783, 1,569, 420, 82 um2 (``cqe``'s placement)
+     - 14,524, 1,572, 210, 73 um2
+   * - final cells, of which clock tree, hold buffers, repair and port buffers (run 018)
+     - 15,200, 235, 175, 416 um2
+     - 15,149, 230, 160, 459 um2
+   * - utilization at placement (floorplan check)
+     - 67.0%
+     - 70.0%
+   * - placed density: south band, lane band, streamer row ends (run 018)
+     - 68.1%, 67.5%, 66.7% and 68.4% (``cqe``)
+     - 75.0%, 70.2%, 56.4% and 74.9%
+   * - final density, same regions (run 018)
+     - 70.3%, 69.2%, 68.1% and 69.0%
+     - 78.2%, 73.5%, 59.0% and 76.4%
+   * - setup at SS, hold at FF (run 019)
+     - +35.3 ps, +9.2 ps
+     - +58.7 ps, +7.9 ps
+   * - static IR drop, worst rail (run 019)
+     - 0.91% (6.4 mV)
+     - 0.97% (6.8 mV)
+   * - power at TT on the workload (run 019)
+     - 175.7 mW
+     - 175.9 mW
 
 Verification
 ============

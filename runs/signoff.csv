@@ -14,6 +14,21 @@ cqe,setup_slack_ns,0.040979
 cqe,synth_cells,74950
 cqe,timed_endpoints,89210
 cqe,wire_length_um,662033
+cqe_compact,bench_nz_per_lane_cycle,0.8426
+cqe_compact,bench_nz_per_lane_cycle_short,0.3232
+cqe_compact,cell_area_um2,15075.2
+cqe_compact,core_area_um2,27993.6
+cqe_compact,die_area_um2,39023.1
+cqe_compact,excepted_endpoints,1612
+cqe_compact,exceptions,17
+cqe_compact,hold_slack_ns,0.007928
+cqe_compact,max_delays_ns,0.909
+cqe_compact,period_ns,0.952
+cqe_compact,power_mw,175.897
+cqe_compact,setup_slack_ns,0.058746
+cqe_compact,synth_cells,73383
+cqe_compact,timed_endpoints,89374
+cqe_compact,wire_length_um,646861
 cqe_eco1,bench_nz_per_lane_cycle,0.8426
 cqe_eco1,bench_nz_per_lane_cycle_short,0.3232
 cqe_eco1,cell_area_um2,15117.7

@@ -1,0 +1,122 @@
+Release 1.3: recorded sign-off of five levels
+=============================================
+
+Recorded run
+------------
+
+One ``make signoff SIGNOFF_ARGS="-j 8 --record"`` built and signed off all five levels from a clean clone of commit 2942847, with ``build/`` a link to an empty folder and no step by hand, from 05:58:31 to 10:24:43 (4 hours 26 minutes), and ended with exit 0. Each level's hand-off set and own checks ran while the previous level's whole run went, and one whole run went at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Level
+     - Verdict
+     - Whole run ended
+   * - ``cqe``
+     - SIGNOFF PASS, 30 passed
+     - 07:06
+   * - ``cqe_fast``
+     - SIGNOFF PASS, 30 passed
+     - 07:59
+   * - ``cqe_eco1``
+     - SIGNOFF PASS, 31 passed, frozen 11 of 11, faults 12 of 12
+     - 08:48
+   * - ``cqe_fast_eco1``
+     - SIGNOFF PASS, 31 passed, frozen 11 of 11, faults 12 of 12
+     - 09:38
+   * - ``cqe_compact``
+     - SIGNOFF PASS, 30 passed, faults 11 of 11, goals 2 of 2
+     - 10:24
+
+The four levels of release 1.2 came out with every recorded figure of ``runs/signoff.csv`` unchanged (setup +41.0, +23.5, +35.3 and +23.5 ps, hold +9.2, +6.5, +9.2 and +6.7 ps, IR drop 0.91%, 0.98%, 0.91% and 0.98%), and the record added the 15 figures of ``cqe_compact``. Every own check of ``cqe_compact`` in the same command passed: the hand-off set with its six standalone SDC sessions, the floorplan and scan target check with the level's band, abstract and pin order and every region under 76%, the routed-layout check in both modes, scan shift through all 16 chains, the four-state runs including random starts 3, 4 and 5, and the gated-clock check. The clean build of ``cqe_compact`` gave the committed views byte for byte (rebuilt 5 of 5).
+
+``cqe_compact``'s verdict::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed
+    PASS  lock         3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    PASS  faults       11 of 11 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cqe_compact: 30 passed; not applicable: frozen, antenna, levels, record
+
+Sign-off figures of ``cqe_compact``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - ``cqe_compact``
+     - ``cqe_eco1``
+   * - die (goal at most 39,100 um2)
+     - 39,023.1 um2
+     - 41,150.6 um2
+   * - setup at SS in ``func``, hold at FF
+     - +58.7 ps, +7.9 ps
+     - +35.3 ps, +9.2 ps
+   * - scan shift setup at SS, port skew
+     - +501 ps, 13.1 ps
+     - +481 ps, 13.5 ps
+   * - static IR drop, worst rail
+     - 0.97% (6.8 mV)
+     - 0.91% (6.4 mV)
+   * - power at TT on the workload
+     - 175.9 mW
+     - 175.7 mW
+   * - placed cells without fill and taps, synthesized cells
+     - 81,266, 73,383
+     - 82,344, 73,383
+   * - throughput, rows of 12 and of 3
+     - 0.8426, 0.3232
+     - 0.8426, 0.3232
+
+The sign-off's setup slack is 18.8 ps better than the flow's own final report (+39.9 ps), and its hold at FF 2.8 ps worse (+10.7 ps in the flow), on the same layout. The release run of ``cqe_compact`` was not run in this session: the recorded run took until 10:25.
+
+Python packages
+---------------
+
+The release run of release 1.2 from a clean clone on a machine without pytest failed the ECO levels' fault ``eco_case_value``, whose command (``make eco-model``) stopped on "No module named pytest". make installed nothing, the README named no Python package, and ``.ci/run`` installed pytest by name, so CI could not see it. pytest is the only package outside the standard library that the project imports (every tracked Python file, the Python that the make includes embed, and the commands of the sign-off configurations were searched). It is now listed in ``requirements.txt``, which ``.ci/run`` installs from, and ``scripts/check_python.py`` checks every listed package before ``make signoff``, ``make eco-model`` and the model test step of ``make ci``.
+
+The check was seen to fail in a virtual environment without pytest, from the repository's root::
+
+    $ PATH=/tmp/nopytest/bin:$PATH make CQE_ECO=eco1 eco-model
+    python packages missing for /tmp/nopytest/bin/python3: pytest
+    install them with: python3 -m pip install -r requirements.txt
+    make: *** [eco/eco.mk:28: eco-model] Error 1
+
+With the machine's Python the same target passed (54 tests, 8 cases, 0 differ). The checker also fails on a list that names a package that does not exist, on a line that is not a bare package name, on an empty list and on a missing file.
+
+CI
+--
+
+@CI@

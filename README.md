@@ -1,12 +1,18 @@
 # Flathead-CQE
 
-Flathead-CQE is the constraint and quotient evaluator of a folding-scheme proof accelerator. For each point of the scheme's extended domain it evaluates a customizable constraint system over the 31-bit Mersenne prime field: sparse matrix-witness products in four lanes, their Hadamard products per multiset, a challenge-weighted sum in the degree-4 extension, and a multiply by the inverse of the vanishing polynomial. It is one flat block, `cqe`, in ASAP7 with RVT and LVT cells only, with a 1.1 GHz fabric clock for its two credit links and 25 SRAM macros. It comes in two levels built from the same RTL and scripts: `cqe`, with a 1.05 GHz core clock, and the speed grade `cqe_fast`, with a 1.2 GHz core clock in the same outline and pin order. Release 1.2 adds the ECO levels `cqe_eco1` and `cqe_fast_eco1`, made by a functional ECO on the routed databases of those two: status beats carry a pass number, and every reset is marked in the outbound stream.
+Flathead-CQE is the constraint and quotient evaluator of a folding-scheme proof accelerator. For each point of the scheme's extended domain it evaluates a customizable constraint system over the 31-bit Mersenne prime field: sparse matrix-witness products in four lanes, their Hadamard products per multiset, a challenge-weighted sum in the degree-4 extension, and a multiply by the inverse of the vanishing polynomial. It is one flat block, `cqe`, in ASAP7 with RVT and LVT cells only, with a 1.1 GHz fabric clock for its two credit links and 25 SRAM macros. It comes in two levels built from the same RTL and scripts: `cqe`, with a 1.05 GHz core clock, and the speed grade `cqe_fast`, with a 1.2 GHz core clock in the same outline and pin order. Release 1.2 adds the ECO levels `cqe_eco1` and `cqe_fast_eco1`, made by a functional ECO on the routed databases of those two: status beats carry a pass number, and every reset is marked in the outbound stream. Release 1.3 adds the area recovery level `cqe_compact`: the function of `cqe_eco1` laid out afresh at 1.05 GHz in a die 5.2% smaller (220.32 x 177.12 um), for a chip top that pays for each um2 sixteen times.
 
 ![Routed layout of cqe_fast](doc/layout.png)
 
 The routed layout of `cqe_fast` in the recorded run, drawn by `make flow-picture-final CQE_GRADE=fast` from the routed DEF: the sixteen witness banks in facing pairs along the north edge with their 8 um channels, the eight lane SRAMs in the middle band, the table SRAM at the east edge, and the signal wires on M4 (red, vertical) and M5 (green, horizontal). Both links leave on the south edge. The layout of `cqe` has the same floorplan.
 
+![Routed layout of cqe_compact](doc/layout_compact.png)
+
+The routed layout of `cqe_compact`, drawn by `make flow-picture-final CQE_AREA=compact` from the routed DEF of the closed layout (commit 73a6a16, run 018): the same tiers in the smaller core, with a lower lane band and a taller south band.
+
 ## Status
+
+**Release 1.3 is the level `cqe_compact`, signed off in the recorded run; its release run is still to run.** It is the function of `cqe_eco1` (the released RTL with ECO 1's patch set) laid out afresh in a die of 220.32 x 177.12 um, 39,023 um2 against the goal of at most 39,100 um2 and 5.2% below release 1.1's 41,150.6 um2, at 70.0% utilization at placement (its own band of 70% +/- 2) with every region of the placed rows under 76% (south band 75.0%). The first routed layout of its settings met setup at SS by +39.9 ps and hold at FF by +10.7 ps with no router violation (run 018, commit 73a6a16). The recorded run (`make signoff --record` of all five levels from a clean checkout of 2942847 with an empty `build/`, one command with no step by hand, 05:58 to 10:25, run 019) gave SIGNOFF PASS for `cqe_compact`, 30 checks passed, faults 11 of 11, goals 2 of 2 (die 39,023.1 um2, 0.8426 nonzeros per lane per cycle), nothing pending, with setup +58.7 ps at SS, hold +7.9 ps at FF, 0.97% of static drop and 175.9 mW, and SIGNOFF PASS again for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1` with every figure of release 1.2 unchanged in `runs/signoff.csv`. The release run of `cqe_compact` (`signoff run --release`) was not run in this session, since the recorded run took 4 hours 26 minutes. Cell area was recovered by 1.5% at placement (global placement without its timing-driven buffering), not the 3% that the plan counted on: synthesis already builds the smallest cells and gave nothing back at any setting, and the final layout is 0.3% larger than the trial's (run 018). `make handoff CQE_AREA=compact` builds its hand-off set, and doc/integration.rst says what changes for the chip top.
 
 **Release 1.2 is commit 8e9b442**, with the ECO levels `cqe_eco1` and `cqe_fast_eco1`, each built by the ECO stage on its released level's routed database as make rebuilds it. Each keeps that level's outline, pins, pin order and LEF abstract byte for byte, its placement (no released cell moved, 0 resized) and its clock tree, with the new flops and the replaced gates as the only exceptions of the sign-off's frozen check. The recorded run (`make signoff --record` of all four levels from a clean checkout of 738bc14 with an empty `build/`, one command with no step by hand, run 017) gave SIGNOFF PASS for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1`, with the frozen check passing on both ECO levels, every own check passing and nothing pending; the released levels came out with release 1.1's figures and the ECO levels with those of run 016. Commit 8e9b442 adds to 738bc14 only the CI layout, documents and the record, none of which the layout reads. The release runs on 8e9b442 (`signoff run --release` on each ECO configuration in the recorded build, run 017) gave SIGNOFF PASS for `cqe_eco1` and for `cqe_fast_eco1`, 32 checks passed each, frozen 11 of 11, faults 12 of 12 and record 17 of 17, with nothing open. The release run of `cqe` on 8e9b442 gave SIGNOFF PASS, 31 checks passed, nothing open (run 017); that of `cqe_fast` was not run (see below), and `cqe_fast` stays signed off at release by release 1.1 (run 014) and passed whole again in run 017. `make handoff CQE_ECO=eco1` and `make handoff CQE_ECO=eco1 CQE_GRADE=fast` build the ECO levels' hand-off sets, and doc/integration.rst says what changes for the chip top.
 
@@ -19,6 +25,10 @@ CI runs all four configurations: a dry run of `.ci/run` on a clean clone of 73a5
 Since release 1.0, for both levels: the standalone SDC is written for each mode and corner and checked at each corner, the constraints are read again once the lockup latch exists, the gather's assertion waits while a reset port is asserted (the four-state `both_resets` runs from random starts 3, 4 and 5 pass), the table SRAM's model holds every enabled cycle to the schedule, and the clock tree uses LVT buffers with each SRAM's clock brought to the registers' mean.
 
 Open or weak, and written down:
+- `cqe_compact` is signed off by the recorded run only: its release run on release 1.3's commit is still to run.
+- The cell area of `cqe_compact` was recovered by 1.5% at placement, against the 3% that the plan counted on, and its final layout is 0.3% larger than that of its first trial. Synthesis gave nothing back at any setting that was tried, since it already builds the smallest cell of each function, and no layout lever but global placement without timing-driven buffering gained without a cost (run 018).
+- `cqe_compact` is denser where it counts: the south band stands at 75.0% at placement (the floorplan check fails above 76%) and at 78.2% in the final layout. At the mouth of the witness channel between banks 6 and 7 the global route overflows M2 (200%) and M4 (117%) in 5 gcells each, against 2 and 1 gcells at one mouth in `cqe`; each had free tracks beside it, and the router ended with no violation. Later ECOs on this level have less room than on the released ones.
+- Hold at FF in `cqe_compact` is +7.9 ps at sign-off, 2.8 ps below the flow's own figure.
 - The release run of `cqe_fast` on release 1.2's commit was not run: the release runs of the two ECO levels and of `cqe` took 49, 54 and 51 minutes, and it was stopped as it began, for lack of time (run 017). Its release run on release 1.1's commit passed (run 014), and its whole sign-off passed again in run 017.
 - The ECO's netlist edit matches nets by simulation signatures, which can take a released net for a patched one in a state that the patterns never make. It did so once (run 015), and the register-by-register proof against the patched synthesis caught it. That proof holds `scan_en` at 0 and cuts the lockup latch with its output tied low, and the synthesized netlist is proven equal to the patched RTL in a second step.
 - The floorplan check of an ECO level judges its final layout, so it takes off the cells that the released flow added after placement and holds each scan enable net to 64 loads or to its released load.
@@ -34,26 +44,26 @@ Open or weak, and written down:
 
 ## Targets and results
 
-Figures come from the run and commit named in each cell. The records are in `runs/`, and `runs/signoff.csv` holds the recorded figures of all four levels (run 017).
+Figures come from the run and commit named in each cell. The records are in `runs/`, and `runs/signoff.csv` holds the recorded figures of all five levels (run 019).
 
-| Target | Specification | `cqe` | `cqe_fast` |
-|---|---|---|---|
-| Core clock | 1.05 GHz (0.952 ns) for `cqe`, 1.2 GHz (0.833 ns) for `cqe_fast`, at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +41.0 ps (run 012, 4757a01) | setup slack +23.5 ps (run 012, 4757a01) |
-| Fabric clock | 1.1 GHz (0.909 ns), asynchronous | met, inside the same slack figure (run 012) | met, inside the same slack figure (run 012) |
-| Crossings | bounded by 0.909 ns (`cqe`) or 0.833 ns (`cqe_fast`) | met (run 012) | met, worst bound +38 ps on the reset input (runs 010, 012) |
-| Hold | 10 ps uncertainty, every corner and mode | +9.2 ps at FF (run 012) | +6.5 ps at FF (run 012) |
-| Scan shift | 100 MHz | setup +481 ps, hold +9.2 ps (run 012) | setup +430 ps, hold +6.5 ps (run 012) |
-| Link budgets | 400 ps in, 450 ps out, from the mean clock arrival | met, port skew 13.7 ps (run 012) | met, port skew 25.2 ps (run 012) |
-| Threshold flavours | no SLVT in any netlist or the routed database | 0 SLVT in the synthesized netlist, the final netlist and the routed DEF; 15.2% LVT (hand-off Vt-mix reports, run 012) | 0 SLVT in all three; 24.4% LVT (hand-off Vt-mix reports, run 012) |
-| Outline | rectangle 1.25 wide to 1 high, 66% utilization; `cqe_fast` in release 1.0's outline | die 226.80 x 181.44 um (41,150.6 um2), 66.9% at placement (floorplan check and sign-off, run 012) | the same die (goal 41,100 to 41,200 um2), 67.2% at placement (run 012) |
-| Pins | both links on the south edge; `cqe_fast` in release 1.0's pin order | every pin on M5 on the south edge (floorplan check, run 012) | the same pins, LEF and pin order as release 1.0, byte for byte (floorplan check, run 012) |
-| Layers | signals M1 to M7, M8 and M9 supply only | met (sign-off routing check, run 012) | met (run 012) |
-| Static IR drop | at most 3% per rail | 0.91% (6.4 mV), an estimate (run 012) | 0.98% (6.9 mV), an estimate (run 012) |
-| Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 012) | 0.8387 (rows of 12), 97.6% of the link; 0.3203 with rows of 3 (run 012) |
-| Size | about 85,000 instances, 25 SRAM macros | 82,107 placed cells without fill and taps, 25 macros; 74,950 synthesized (run 012) | 83,973 placed cells, 25 macros; 76,805 synthesized (run 012) |
-| Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end (scan-shift check, run 012) | the same (run 012) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) |
-| Power | none given | 175.6 mW at TT on the workload (run 012) | 191.4 mW at TT on the workload (run 012) |
+| Target | Specification | `cqe` | `cqe_fast` | `cqe_compact` |
+|---|---|---|---|---|
+| Core clock | 1.05 GHz (0.952 ns) for `cqe` and `cqe_compact`, 1.2 GHz (0.833 ns) for `cqe_fast`, at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +41.0 ps (run 012, 4757a01) | setup slack +23.5 ps (run 012, 4757a01) | setup slack +58.7 ps (run 019, 2942847) |
+| Fabric clock | 1.1 GHz (0.909 ns), asynchronous | met, inside the same slack figure (run 012) | met, inside the same slack figure (run 012) | met, inside the same slack figure (run 019) |
+| Crossings | bounded by 0.909 ns (`cqe`) or 0.833 ns (`cqe_fast`) | met (run 012) | met, worst bound +38 ps on the reset input (runs 010, 012) | met (run 019) |
+| Hold | 10 ps uncertainty, every corner and mode | +9.2 ps at FF (run 012) | +6.5 ps at FF (run 012) | +7.9 ps at FF (run 019) |
+| Scan shift | 100 MHz | setup +481 ps, hold +9.2 ps (run 012) | setup +430 ps, hold +6.5 ps (run 012) | setup +501 ps, hold +7.9 ps (run 019) |
+| Link budgets | 400 ps in, 450 ps out, from the mean clock arrival | met, port skew 13.7 ps (run 012) | met, port skew 25.2 ps (run 012) | met, port skew 13.1 ps (run 019) |
+| Threshold flavours | no SLVT in any netlist or the routed database | 0 SLVT in the synthesized netlist, the final netlist and the routed DEF; 15.2% LVT (hand-off Vt-mix reports, run 012) | 0 SLVT in all three; 24.4% LVT (hand-off Vt-mix reports, run 012) | 0 SLVT in the synthesized netlist, the final netlist and the routed DEF; 20.3% LVT (run 018) |
+| Outline | rectangle 1.25 wide to 1 high, 66% utilization; `cqe_fast` in release 1.0's outline; `cqe_compact` a die of at most 39,100 um2 at its own band | die 226.80 x 181.44 um (41,150.6 um2), 66.9% at placement (floorplan check and sign-off, run 012) | the same die (goal 41,100 to 41,200 um2), 67.2% at placement (run 012) | die 220.32 x 177.12 um (39,023.1 um2, goal at most 39,100 um2), 70.0% at placement against its own band of 70% +/- 2, every region under 76% (floorplan check and sign-off, run 019) |
+| Pins | both links on the south edge; `cqe_fast` in release 1.0's pin order; `cqe_compact` in release 1.1's order | every pin on M5 on the south edge (floorplan check, run 012) | the same pins, LEF and pin order as release 1.0, byte for byte (floorplan check, run 012) | release 1.1's order and layer, every pin on M5 on the south edge at the places of its own abstract (floorplan check, run 019) |
+| Layers | signals M1 to M7, M8 and M9 supply only | met (sign-off routing check, run 012) | met (run 012) | met (run 019) |
+| Static IR drop | at most 3% per rail | 0.91% (6.4 mV), an estimate (run 012) | 0.98% (6.9 mV), an estimate (run 012) | 0.97% (6.8 mV), an estimate (run 019) |
+| Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 012) | 0.8387 (rows of 12), 97.6% of the link; 0.3203 with rows of 3 (run 012) | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 019) |
+| Size | about 85,000 instances, 25 SRAM macros | 82,107 placed cells without fill and taps, 25 macros; 74,950 synthesized (run 012) | 83,973 placed cells, 25 macros; 76,805 synthesized (run 012) | 81,266 placed cells without fill and taps, 25 macros; 73,383 synthesized (run 019) |
+| Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end (scan-shift check, run 012) | the same (run 012) | 16 chains of 1,347 to 1,348 flops (0.999) with ECO 1's flops among them, shifted end to end (scan-shift check, run 019) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, nothing pending (run 019, 2942847); release run not run yet |
+| Power | none given | 175.6 mW at TT on the workload (run 012) | 191.4 mW at TT on the workload (run 012) | 175.9 mW at TT on the workload (run 019) |
 
 The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of each sign-off configuration is a ceiling at twice that size, not the target.
 
@@ -87,16 +97,19 @@ make synth                      # synthesis, then make vtmix and make equiv
 make route                      # the layout through detailed routing
 make views                      # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin order
 make handoff                    # the hand-off set in build/handoff/LEVEL, with standalone SDC, clock report and manifest
-make signoff                    # both levels: hand-off sets, own checks, then the whole sign-off runs (SIGNOFF_ARGS adds --record or --release)
+make signoff                    # all five levels: hand-off sets, own checks, then the whole sign-off runs (SIGNOFF_ARGS adds --record or --release)
 make gate-edge                  # bench runs with a check that every gated clock rises only with its source clock
 make worst-paths                # worst paths of the level's last whole sign-off run
 make bench                      # the twelve testbench runs in both simulators
 make model                      # the reference model's cases against the committed ones
 make eco-final CQE_ECO=eco1     # the ECO stage on the released routed database of the grade
 make eco-model CQE_ECO=eco1     # the patched model's tests and the ECO's cases against it
+make flow-mouths CQE_AREA=compact   # global-route congestion at the witness channel mouths and over the banks
 ```
 
-Each target builds the level `cqe` by default, the level `cqe_fast` with `CQE_GRADE=fast`, and the ECO levels `cqe_eco1` and `cqe_fast_eco1` with `CQE_ECO=eco1` added (for example `make handoff CQE_ECO=eco1 CQE_GRADE=fast`). An ECO level is built from its released level's routed database, which make rebuilds first, and from the patch set in `eco/eco1/`, which make applies to a copy in `build/eco1/`. `make ci` is the test command that CI runs. It runs two pipelines side by side, each on half of the cores at pinned thread counts. Each pipeline builds one grade's layouts in series, the released level and then its ECO level, with the released level's scan shift and four-state runs beside the ECO level's layout and each layout's checks side by side; beside the layouts it runs the function sign-off of two levels in series (`cqe` and `cqe_fast` in the first pipeline, `cqe_eco1` and `cqe_fast_eco1` in the second). The mutants and coverage run once for each RTL and bench, on `cqe` and on `cqe_eco1`, since `cqe_fast` shares both with `cqe` and `cqe_fast_eco1` with `cqe_eco1`. It ends with a line that counts the passed and failed steps.
+Each target builds the level `cqe` by default, the level `cqe_fast` with `CQE_GRADE=fast`, the ECO levels `cqe_eco1` and `cqe_fast_eco1` with `CQE_ECO=eco1` added (for example `make handoff CQE_ECO=eco1 CQE_GRADE=fast`), and the area recovery level `cqe_compact` with `CQE_AREA=compact`. An ECO level is built from its released level's routed database, which make rebuilds first, and from the patch set in `eco/eco1/`, which make applies to a copy in `build/eco1/`. `cqe_compact` is synthesized from the same patched copy and laid out by the whole flow with its own settings, `flow/compact.mk`. `make ci` is the test command that CI runs. It runs two pipelines side by side, each on half of the cores at pinned thread counts. The first builds the layouts of `cqe`, `cqe_eco1` and `cqe_compact` in series, and the second those of `cqe_fast` and `cqe_fast_eco1`; each level's scan shift and four-state runs go beside the next level's layout, and each layout's checks run side by side. Beside the layouts, the first pipeline runs the function sign-off of `cqe` and `cqe_fast`, and the second that of `cqe_eco1`, `cqe_fast_eco1` and `cqe_compact`. The mutants and coverage run once for each RTL and bench, on `cqe` and on `cqe_eco1`, since `cqe_fast` shares both with `cqe`, and `cqe_fast_eco1` and `cqe_compact` share them with `cqe_eco1`. It ends with a line that counts the passed and failed steps.
+
+The reference model's tests need pytest, the only Python package that the project uses beyond the standard library and what the machine's Python has. The packages are listed in `requirements.txt` and installed with `python3 -m pip install -r requirements.txt`, as CI does. `make signoff` and `make eco-model` first run `scripts/check_python.py`, which stops with the names of any missing packages and the install command, as does the model test step of `make ci`.
 
 The project needs the installed EDA tools listed with their versions in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and is rebuilt from the committed files. A stage is redone when the content of its inputs changes.
 
@@ -111,10 +124,10 @@ The project needs the installed EDA tools listed with their versions in `tools/R
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and view scripts |
 | `tools/` | tool-specific scripts and make includes |
 | `scripts/` | own checks: threshold mix, floorplan and scan targets, hand-off constraints, CI steps, layout picture |
-| `signoff/` | sign-off configurations of the four levels, the ECO levels' frozen tables, locked limits and the pending list |
-| `designs/` | the design files of `cqe_fast` and of the ECO levels (that of `cqe` is `design.json`) |
+| `signoff/` | sign-off configurations of the five levels, the ECO levels' frozen tables, locked limits and the pending list |
+| `designs/` | the design files of `cqe_fast`, the ECO levels and `cqe_compact` (that of `cqe` is `design.json`) |
 | `eco/` | the ECO stage (netlist edit, layout stage, checks of the new flops, frozen table) and the patch set of ECO 1 in `eco/eco1/` (RTL, model, testbench, known-answer cases) |
-| `views/` | the committed hand-off views of each level (LEF abstract, pin order, Liberty at SS, TT and FF), written by `make views`; the ECO levels keep their Liberty views there, and their abstract and pin order are release 1.1's |
+| `views/` | the committed hand-off views of each level (LEF abstract, pin order, Liberty at SS, TT and FF), written by `make views`; the ECO levels keep their Liberty views there, and their abstract and pin order are release 1.1's, while `cqe_compact` has all five of its own |
 | `tests/` | the model's known-answer cases and the planted faults of the own checks |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and the records of the runs that decided something |
