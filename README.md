@@ -20,7 +20,7 @@ The routed layout of `cqe_compact`, drawn by `make flow-picture-final CQE_AREA=c
 
 Closed for both levels: every target of the specification below, the outline goal of each level's locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. `cqe_fast` drops into release 1.0's outline: its die, LEF abstract and pin order equal release 1.0's byte for byte, and the floorplan check holds every pin to them. The grade needed no RTL change: the layout of release 1.0's RTL at 0.833 ns met setup, and its only misses were hold at FF at one lane's SRAM write-data pins, which the new clock tree cleared (runs 010 and 011). Nothing stands in `signoff/pending`.
 
-CI runs all four configurations: a dry run of `.ci/run` on a clean clone of 73a5f9b with an empty HOME passed 23 of 23 steps in 15.2 minutes (run 017), where the layout of the steps before took 34.4 minutes.
+CI runs all five configurations: a dry run of `.ci/run` on a clean clone of 6b68a35 with an empty HOME passed 28 of 28 steps in 25.3 minutes (run 019); four configurations took 15.2 minutes in run 017.
 
 Since release 1.0, for both levels: the standalone SDC is written for each mode and corner and checked at each corner, the constraints are read again once the lockup latch exists, the gather's assertion waits while a reset port is asserted (the four-state `both_resets` runs from random starts 3, 4 and 5 pass), the table SRAM's model holds every enabled cycle to the schedule, and the clock tree uses LVT buffers with each SRAM's clock brought to the registers' mean.
 
