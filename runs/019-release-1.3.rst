@@ -100,7 +100,7 @@ Sign-off figures of ``cqe_compact``:
      - 0.8426, 0.3232
      - 0.8426, 0.3232
 
-The sign-off's setup slack is 18.8 ps better than the flow's own final report (+39.9 ps), and its hold at FF 2.8 ps worse (+10.7 ps in the flow), on the same layout. The release run of ``cqe_compact`` was not run in this session: the recorded run took until 10:25.
+The sign-off's setup slack is 18.8 ps better than the flow's own final report (+39.9 ps), and its hold at FF 2.8 ps worse (+10.7 ps in the flow), on the same layout. Release 1.3 is commit c9f44e4. It adds to the recorded commit 2942847 only the records, documents, tools notes and the layout picture, none of which a stage of the layout reads. The release run of ``cqe_compact`` on it (``signoff run --release``) was not run: the recorded run took until 10:25, and the CI dry run until 10:53.
 
 Python packages
 ---------------
