@@ -100,7 +100,37 @@ Sign-off figures of ``cqe_compact``:
      - 0.8426, 0.3232
      - 0.8426, 0.3232
 
-The sign-off's setup slack is 18.8 ps better than the flow's own final report (+39.9 ps), and its hold at FF 2.8 ps worse (+10.7 ps in the flow), on the same layout. Release 1.3 is commit c9f44e4. It adds to the recorded commit 2942847 only the records, documents, tools notes and the layout picture, none of which a stage of the layout reads. The release run of ``cqe_compact`` on it (``signoff run --release``) was not run: the recorded run took until 10:25, and the CI dry run until 10:53.
+The sign-off's setup slack is 18.8 ps better than the flow's own final report (+39.9 ps), and its hold at FF 2.8 ps worse (+10.7 ps in the flow), on the same layout. Release 1.3 is commit c9f44e4. It adds to the recorded commit 2942847 only the records, documents, tools notes and the layout picture, none of which a stage of the layout reads. Its release runs are in the next section.
+
+Release runs
+------------
+
+``signoff run --release`` ran on commit c9f44e4 (release 1.3) in the recorded build of this run, the clone checked out at c9f44e4 with nothing else changed, one whole sign-off at a time, with ``-j 8``. The record check compares each figure with the row that the recorded run wrote in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Level
+     - Verdict
+     - Run
+   * - ``cqe_compact``
+     - SIGNOFF PASS, 31 passed, faults 11 of 11, goals 2 of 2, record 17 of 17; not applicable: frozen, antenna, levels
+     - 11:22:04 to 12:05:56 (``make flow-signoff-run CQE_AREA=compact``)
+
+``cqe_compact``'s release verdict, excerpt (every other item passed too)::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  lock         3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  faults       11 of 11 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS cqe_compact: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal the recorded run's: setup +58.7 ps, hold +7.9 ps, die 39,023 um2, cell area 15,075 um2, 175.9 mW, 89,374 timed endpoints, 0.8426 and 0.3232 nonzeros per lane per cycle, 73,383 synthesized cells.
 
 Python packages
 ---------------
@@ -119,4 +149,4 @@ With the machine's Python the same target passed (54 tests, 8 cases, 0 differ). 
 CI
 --
 
-``.ci/run`` on a clean clone of commit 6b68a35 (the recorded commit's layout inputs with the records of run 018) with an empty HOME folder and an empty ``build/``, on this machine's 15 cores with nothing else running, 10:27:37 to 10:52:59: 28 of 28 steps passed in 25.3 minutes (1,519 s in ``make ci``), against 15.2 minutes for four configurations in run 017. The first pipeline (cores 0 to 7) bounds the time: the layouts of ``cqe`` (447 s), ``cqe_eco1`` (390 s) and ``cqe_compact`` (about 6 minutes) in series, with the last level's scan shift after them. ``cqe_compact``'s function sign-off (lock, design, bench) took 209 s beside the speed grade's layouts, and the mutants and coverage ran once for each RTL and bench, on ``cqe`` and ``cqe_eco1``. CI's own machine took about 14% longer than a dry run here at earlier landings.
+``.ci/run`` on a clean clone of commit 6b68a35 (the recorded commit's layout inputs with the records of run 018) with an empty HOME folder and an empty ``build/``, on this machine's 15 cores with nothing else running, 10:27:37 to 10:52:59: 28 of 28 steps passed in 25.3 minutes (1,519 s in ``make ci``), against 15.2 minutes for four configurations in run 017. The first pipeline (cores 0 to 7) bounds the time: the layouts of ``cqe`` (447 s), ``cqe_eco1`` (390 s) and ``cqe_compact`` (about 6 minutes) in series, with the last level's scan shift after them. ``cqe_compact``'s function sign-off (lock, design, bench) took 209 s beside the speed grade's layouts, and the mutants and coverage ran once for each RTL and bench, on ``cqe`` and ``cqe_eco1``. CI's own run on the landing of commit 18f7b5f (this run's records on c9f44e4) passed in 1,619 s (27.0 minutes), 7% over the dry run.

@@ -40,3 +40,4 @@ cqe_compact,018-closed,73a6a16,placement,-428.3,0,-332879.4,,,,14524,70.0,runs/0
 cqe_compact,018-closed,73a6a16,global route,,,,,0 (242 edges over adjusted capacity with free tracks),,,,runs/018-compact.rst
 cqe_compact,018-closed,73a6a16,final,39.9,204.3,0,10.7,0,0,15149,,runs/018-compact.rst
 cqe_compact,019-release-1.3,2942847,sign-off (recorded),58.7,,0,7.9,0,0,15075,70.0,runs/019-release-1.3.rst
+cqe_compact,019-release-1.3,c9f44e4,sign-off (release),58.7,,0,7.9,0,0,15075,70.0,runs/019-release-1.3.rst

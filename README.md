@@ -12,7 +12,7 @@ The routed layout of `cqe_compact`, drawn by `make flow-picture-final CQE_AREA=c
 
 ## Status
 
-**Release 1.3 is commit c9f44e4**, with the level `cqe_compact`, signed off in the recorded run; its release run is still to run. Commit c9f44e4 adds to the recorded commit 2942847 only the records, documents, tools notes and the layout picture, none of which the layout reads. It is the function of `cqe_eco1` (the released RTL with ECO 1's patch set) laid out afresh in a die of 220.32 x 177.12 um, 39,023 um2 against the goal of at most 39,100 um2 and 5.2% below release 1.1's 41,150.6 um2, at 70.0% utilization at placement (its own band of 70% +/- 2) with every region of the placed rows under 76% (south band 75.0%). The first routed layout of its settings met setup at SS by +39.9 ps and hold at FF by +10.7 ps with no router violation (run 018, commit 73a6a16). The recorded run (`make signoff --record` of all five levels from a clean checkout of 2942847 with an empty `build/`, one command with no step by hand, 05:58 to 10:25, run 019) gave SIGNOFF PASS for `cqe_compact`, 30 checks passed, faults 11 of 11, goals 2 of 2 (die 39,023.1 um2, 0.8426 nonzeros per lane per cycle), nothing pending, with setup +58.7 ps at SS, hold +7.9 ps at FF, 0.97% of static drop and 175.9 mW, and SIGNOFF PASS again for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1` with every figure of release 1.2 unchanged in `runs/signoff.csv`. The release run of `cqe_compact` (`signoff run --release`) was not run in this session, since the recorded run took 4 hours 26 minutes. Cell area was recovered by 1.5% at placement (global placement without its timing-driven buffering), not the 3% that the plan counted on: synthesis already builds the smallest cells and gave nothing back at any setting, and the final layout is 0.3% larger than the trial's (run 018). `make handoff CQE_AREA=compact` builds its hand-off set, and doc/integration.rst says what changes for the chip top.
+**Release 1.3 is commit c9f44e4**, with the level `cqe_compact`, signed off in the recorded run and in its release run on c9f44e4. Commit c9f44e4 adds to the recorded commit 2942847 only the records, documents, tools notes and the layout picture, none of which the layout reads. It is the function of `cqe_eco1` (the released RTL with ECO 1's patch set) laid out afresh in a die of 220.32 x 177.12 um, 39,023 um2 against the goal of at most 39,100 um2 and 5.2% below release 1.1's 41,150.6 um2, at 70.0% utilization at placement (its own band of 70% +/- 2) with every region of the placed rows under 76% (south band 75.0%). The first routed layout of its settings met setup at SS by +39.9 ps and hold at FF by +10.7 ps with no router violation (run 018, commit 73a6a16). The recorded run (`make signoff --record` of all five levels from a clean checkout of 2942847 with an empty `build/`, one command with no step by hand, 05:58 to 10:25, run 019) gave SIGNOFF PASS for `cqe_compact`, 30 checks passed, faults 11 of 11, goals 2 of 2 (die 39,023.1 um2, 0.8426 nonzeros per lane per cycle), nothing pending, with setup +58.7 ps at SS, hold +7.9 ps at FF, 0.97% of static drop and 175.9 mW, and SIGNOFF PASS again for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1` with every figure of release 1.2 unchanged in `runs/signoff.csv`. Its release run (`signoff run --release` on c9f44e4 in the recorded build, run 019) gave SIGNOFF PASS, 31 checks passed, faults 11 of 11, goals 2 of 2 and record 17 of 17, every figure equal to the recorded run's, nothing open. Cell area was recovered by 1.5% at placement (global placement without its timing-driven buffering), not the 3% that the plan counted on: synthesis already builds the smallest cells and gave nothing back at any setting, and the final layout is 0.3% larger than the trial's (run 018). `make handoff CQE_AREA=compact` builds its hand-off set, and doc/integration.rst says what changes for the chip top.
 
 **Release 1.2 is commit 8e9b442**, with the ECO levels `cqe_eco1` and `cqe_fast_eco1`, each built by the ECO stage on its released level's routed database as make rebuilds it. Each keeps that level's outline, pins, pin order and LEF abstract byte for byte, its placement (no released cell moved, 0 resized) and its clock tree, with the new flops and the replaced gates as the only exceptions of the sign-off's frozen check. The recorded run (`make signoff --record` of all four levels from a clean checkout of 738bc14 with an empty `build/`, one command with no step by hand, run 017) gave SIGNOFF PASS for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1`, with the frozen check passing on both ECO levels, every own check passing and nothing pending; the released levels came out with release 1.1's figures and the ECO levels with those of run 016. Commit 8e9b442 adds to 738bc14 only the CI layout, documents and the record, none of which the layout reads. The release runs on 8e9b442 (`signoff run --release` on each ECO configuration in the recorded build, run 017) gave SIGNOFF PASS for `cqe_eco1` and for `cqe_fast_eco1`, 32 checks passed each, frozen 11 of 11, faults 12 of 12 and record 17 of 17, with nothing open. The release run of `cqe` on 8e9b442 gave SIGNOFF PASS, 31 checks passed, nothing open (run 017); that of `cqe_fast` was not run (see below), and `cqe_fast` stays signed off at release by release 1.1 (run 014) and passed whole again in run 017. `make handoff CQE_ECO=eco1` and `make handoff CQE_ECO=eco1 CQE_GRADE=fast` build the ECO levels' hand-off sets, and doc/integration.rst says what changes for the chip top.
 
@@ -20,12 +20,11 @@ The routed layout of `cqe_compact`, drawn by `make flow-picture-final CQE_AREA=c
 
 Closed for both levels: every target of the specification below, the outline goal of each level's locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. `cqe_fast` drops into release 1.0's outline: its die, LEF abstract and pin order equal release 1.0's byte for byte, and the floorplan check holds every pin to them. The grade needed no RTL change: the layout of release 1.0's RTL at 0.833 ns met setup, and its only misses were hold at FF at one lane's SRAM write-data pins, which the new clock tree cleared (runs 010 and 011). Nothing stands in `signoff/pending`.
 
-CI runs all five configurations: a dry run of `.ci/run` on a clean clone of 6b68a35 with an empty HOME passed 28 of 28 steps in 25.3 minutes (run 019); four configurations took 15.2 minutes in run 017.
+CI runs all five configurations: a dry run of `.ci/run` on a clean clone of 6b68a35 with an empty HOME passed 28 of 28 steps in 25.3 minutes (run 019), and CI's own run on the landing of 18f7b5f passed in 1,619 s (27.0 minutes); four configurations took 15.2 minutes in run 017.
 
 Since release 1.0, for both levels: the standalone SDC is written for each mode and corner and checked at each corner, the constraints are read again once the lockup latch exists, the gather's assertion waits while a reset port is asserted (the four-state `both_resets` runs from random starts 3, 4 and 5 pass), the table SRAM's model holds every enabled cycle to the schedule, and the clock tree uses LVT buffers with each SRAM's clock brought to the registers' mean.
 
 Open or weak, and written down:
-- `cqe_compact` is signed off by the recorded run only: its release run on release 1.3's commit is still to run.
 - The cell area of `cqe_compact` was recovered by 1.5% at placement, against the 3% that the plan counted on, and its final layout is 0.3% larger than that of its first trial. Synthesis gave nothing back at any setting that was tried, since it already builds the smallest cell of each function, and no layout lever but global placement without timing-driven buffering gained without a cost (run 018).
 - `cqe_compact` is denser where it counts: the south band stands at 75.0% at placement (the floorplan check fails above 76%) and at 78.2% in the final layout. At the mouth of the witness channel between banks 6 and 7 the global route overflows M2 (200%) and M4 (117%) in 5 gcells each, against 2 and 1 gcells at one mouth in `cqe`; each had free tracks beside it, and the router ended with no violation. Later ECOs on this level have less room than on the released ones.
 - Hold at FF in `cqe_compact` is +7.9 ps at sign-off, 2.8 ps below the flow's own figure.
@@ -62,7 +61,7 @@ Figures come from the run and commit named in each cell. The records are in `run
 | Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 012) | 0.8387 (rows of 12), 97.6% of the link; 0.3203 with rows of 3 (run 012) | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 019) |
 | Size | about 85,000 instances, 25 SRAM macros | 82,107 placed cells without fill and taps, 25 macros; 74,950 synthesized (run 012) | 83,973 placed cells, 25 macros; 76,805 synthesized (run 012) | 81,266 placed cells without fill and taps, 25 macros; 73,383 synthesized (run 019) |
 | Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end (scan-shift check, run 012) | the same (run 012) | 16 chains of 1,347 to 1,348 flops (0.999) with ECO 1's flops among them, shifted end to end (scan-shift check, run 019) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, nothing pending (run 019, 2942847); release run not run yet |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, nothing pending (run 019, 2942847), and at release, 31 checks passed, record 17 of 17, nothing open (run 019, c9f44e4) |
 | Power | none given | 175.6 mW at TT on the workload (run 012) | 191.4 mW at TT on the workload (run 012) | 175.9 mW at TT on the workload (run 019) |
 
 The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of each sign-off configuration is a ceiling at twice that size, not the target.
