@@ -28,7 +28,7 @@ Open or weak, and written down:
 - The cell area of `cqe_compact` was recovered by 1.5% at placement, against the 3% that the plan counted on, and its final layout is 0.3% larger than that of its first trial. Synthesis gave nothing back at any setting that was tried, since it already builds the smallest cell of each function, and no layout lever but global placement without timing-driven buffering gained without a cost (run 018).
 - `cqe_compact` is denser where it counts: the south band stands at 75.0% at placement (the floorplan check fails above 76%) and at 78.2% in the final layout. At the mouth of the witness channel between banks 6 and 7 the global route overflows M2 (200%) and M4 (117%) in 5 gcells each, against 2 and 1 gcells at one mouth in `cqe`; each had free tracks beside it, and the router ended with no violation. Later ECOs on this level have less room than on the released ones.
 - Hold at FF in `cqe_compact` is +7.9 ps at sign-off, 2.8 ps below the flow's own figure.
-- The release run of `cqe_fast` on release 1.2's commit was not run: the release runs of the two ECO levels and of `cqe` took 49, 54 and 51 minutes, and it was stopped as it began, for lack of time (run 017). Its release run on release 1.1's commit passed (run 014), and its whole sign-off passed again in run 017.
+- The release run of `cqe_fast` on release 1.2's commit was not run: the release runs of the two ECO levels and of `cqe` took 49, 54 and 51 minutes, and it was stopped as it began, for lack of time (run 017). Its release runs on release 1.1's commit (run 014) and on release 1.3's commit c9f44e4 (run 019) passed, with the same figures.
 - The ECO's netlist edit matches nets by simulation signatures, which can take a released net for a patched one in a state that the patterns never make. It did so once (run 015), and the register-by-register proof against the patched synthesis caught it. That proof holds `scan_en` at 0 and cuts the lockup latch with its output tied low, and the synthesized netlist is proven equal to the patched RTL in a second step.
 - The floorplan check of an ECO level judges its final layout, so it takes off the cells that the released flow added after placement and holds each scan enable net to 64 loads or to its released load.
 - The locked release bench fails on the ECO's RTL in all twelve runs, as the change requires: of 222 misses, 150 are the added DISCARD_RESET beats, 70 are at word 3 of status beats and 2 follow from the added beat taking one of the four outbound credits (`link_reset`, `held_results`). No result beat differs.
@@ -61,7 +61,7 @@ Figures come from the run and commit named in each cell. The records are in `run
 | Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 012) | 0.8387 (rows of 12), 97.6% of the link; 0.3203 with rows of 3 (run 012) | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 019) |
 | Size | about 85,000 instances, 25 SRAM macros | 82,107 placed cells without fill and taps, 25 macros; 74,950 synthesized (run 012) | 83,973 placed cells, 25 macros; 76,805 synthesized (run 012) | 81,266 placed cells without fill and taps, 25 macros; 73,383 synthesized (run 019) |
 | Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end (scan-shift check, run 012) | the same (run 012) | 16 chains of 1,347 to 1,348 flops (0.999) with ECO 1's flops among them, shifted end to end (scan-shift check, run 019) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with release 1.2, 30 checks passed (run 017, 738bc14) | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, nothing pending (run 019, 2942847), and at release, 31 checks passed, record 17 of 17, nothing open (run 019, c9f44e4) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with releases 1.2 (run 017, 738bc14) and 1.3 (run 019, 2942847), 30 checks passed | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with releases 1.2 (run 017, 738bc14) and 1.3 (run 019, 2942847), 30 checks passed ; at release 1.3, 31 checks passed, record 17 of 17 (run 019, c9f44e4) | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, nothing pending (run 019, 2942847), and at release, 31 checks passed, record 17 of 17, nothing open (run 019, c9f44e4) |
 | Power | none given | 175.6 mW at TT on the workload (run 012) | 191.4 mW at TT on the workload (run 012) | 175.9 mW at TT on the workload (run 019) |
 
 The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of each sign-off configuration is a ceiling at twice that size, not the target.
