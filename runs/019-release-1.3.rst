@@ -120,6 +120,9 @@ Release runs
    * - ``cqe_fast``
      - SIGNOFF PASS, 31 passed, faults 10 of 10, goals 3 of 3, record 17 of 17; not applicable: frozen, antenna, levels
      - 12:07:00 to 12:46:43 (``make flow-signoff-run CQE_GRADE=fast``)
+   * - ``cqe``
+     - SIGNOFF PASS, 31 passed, faults 10 of 10, goals 3 of 3, record 17 of 17; not applicable: frozen, antenna, levels
+     - 12:46:43 to 13:31:42 (``make flow-signoff-run``)
 
 ``cqe_compact``'s release verdict, excerpt (every other item passed too)::
 
@@ -136,6 +139,8 @@ Release runs
 Its figures equal the recorded run's: setup +58.7 ps, hold +7.9 ps, die 39,023 um2, cell area 15,075 um2, 175.9 mW, 89,374 timed endpoints, 0.8426 and 0.3232 nonzeros per lane per cycle, 73,383 synthesized cells.
 
 ``cqe_fast``'s figures equal those of the recorded run and of release 1.1: setup +23.5 ps at 0.833 ns, hold +6.5 ps, die 41,151 um2, cell area 15,215 um2, 191.4 mW, 89,210 timed endpoints, 0.8387 and 0.3203 nonzeros per lane per cycle, 76,805 synthesized cells. Its release run on release 1.2's commit had not been run (run 017); this one on release 1.3's commit, whose layout inputs for ``cqe_fast`` make the same build, takes its place.
+
+``cqe``'s figures equal those of the recorded run and of releases 1.1 and 1.2: setup +41.0 ps, hold +9.2 ps, die 41,151 um2, cell area 15,085 um2, 175.6 mW, 89,210 timed endpoints, 0.8426 and 0.3232 nonzeros per lane per cycle, 74,950 synthesized cells.
 
 Python packages
 ---------------

@@ -61,7 +61,7 @@ Figures come from the run and commit named in each cell. The records are in `run
 | Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 012) | 0.8387 (rows of 12), 97.6% of the link; 0.3203 with rows of 3 (run 012) | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 019) |
 | Size | about 85,000 instances, 25 SRAM macros | 82,107 placed cells without fill and taps, 25 macros; 74,950 synthesized (run 012) | 83,973 placed cells, 25 macros; 76,805 synthesized (run 012) | 81,266 placed cells without fill and taps, 25 macros; 73,383 synthesized (run 019) |
 | Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end (scan-shift check, run 012) | the same (run 012) | 16 chains of 1,347 to 1,348 flops (0.999) with ECO 1's flops among them, shifted end to end (scan-shift check, run 019) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with releases 1.2 (run 017, 738bc14) and 1.3 (run 019, 2942847), 30 checks passed | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with releases 1.2 (run 017, 738bc14) and 1.3 (run 019, 2942847), 30 checks passed; at release 1.3, 31 checks passed, record 17 of 17 (run 019, c9f44e4) | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, nothing pending (run 019, 2942847), and at release, 31 checks passed, record 17 of 17, nothing open (run 019, c9f44e4) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with releases 1.2 (run 017, 738bc14) and 1.3 (run 019, 2942847), 30 checks passed; at release 1.3, 31 checks passed, record 17 of 17 (run 019, c9f44e4) | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with releases 1.2 (run 017, 738bc14) and 1.3 (run 019, 2942847), 30 checks passed; at release 1.3, 31 checks passed, record 17 of 17 (run 019, c9f44e4) | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, nothing pending (run 019, 2942847), and at release, 31 checks passed, record 17 of 17, nothing open (run 019, c9f44e4) |
 | Power | none given | 175.6 mW at TT on the workload (run 012) | 191.4 mW at TT on the workload (run 012) | 175.9 mW at TT on the workload (run 019) |
 
 The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of each sign-off configuration is a ceiling at twice that size, not the target.
