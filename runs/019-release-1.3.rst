@@ -126,6 +126,9 @@ Release runs
    * - ``cqe_eco1``
      - SIGNOFF PASS, 32 passed, frozen 11 of 11, faults 12 of 12, goals 7 of 7, record 17 of 17; not applicable: antenna, levels
      - 13:31:42 to 14:23:17 (``make flow-signoff-run CQE_ECO=eco1``)
+   * - ``cqe_fast_eco1``
+     - SIGNOFF PASS, 32 passed, frozen 11 of 11, faults 12 of 12, goals 7 of 7, record 17 of 17; not applicable: antenna, levels
+     - 14:23:17 to 15:08:01 (``make flow-signoff-run CQE_ECO=eco1 CQE_GRADE=fast``)
 
 ``cqe_compact``'s release verdict, excerpt (every other item passed too)::
 
@@ -146,6 +149,10 @@ Its figures equal the recorded run's: setup +58.7 ps, hold +7.9 ps, die 39,023 u
 ``cqe``'s figures equal those of the recorded run and of releases 1.1 and 1.2: setup +41.0 ps, hold +9.2 ps, die 41,151 um2, cell area 15,085 um2, 175.6 mW, 89,210 timed endpoints, 0.8426 and 0.3232 nonzeros per lane per cycle, 74,950 synthesized cells.
 
 ``cqe_eco1``'s figures equal those of the recorded run and of release 1.2: setup +35.3 ps, hold +9.2 ps, die 41,151 um2, cell area 15,118 um2, 175.7 mW, 89,374 timed endpoints, 0.8426 and 0.3232 nonzeros per lane per cycle, 73,383 synthesized cells.
+
+``cqe_fast_eco1``'s figures equal those of the recorded run and of release 1.2: setup +23.5 ps at 0.833 ns, hold +6.7 ps, die 41,151 um2, cell area 15,246 um2, 191.5 mW, 89,374 timed endpoints, 0.8387 and 0.3203 nonzeros per lane per cycle, 76,215 synthesized cells.
+
+All five levels of release 1.3 are signed off at release on its commit c9f44e4, in 3 hours 46 minutes of release runs, with nothing open.
 
 Python packages
 ---------------

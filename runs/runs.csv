@@ -44,3 +44,4 @@ cqe_compact,019-release-1.3,c9f44e4,sign-off (release),58.7,,0,7.9,0,0,15075,70.
 cqe_fast,019-release-1.3,c9f44e4,sign-off (release),23.5,,0,6.5,0,0,15215,67.2,runs/019-release-1.3.rst
 cqe,019-release-1.3,c9f44e4,sign-off (release),41.0,,0,9.2,0,0,15085,66.9,runs/019-release-1.3.rst
 cqe_eco1,019-release-1.3,c9f44e4,sign-off (release),35.3,,0,9.2,0,0,15118,67.0,runs/019-release-1.3.rst
+cqe_fast_eco1,019-release-1.3,c9f44e4,sign-off (release),23.5,,0,6.7,0,0,15246,67.3,runs/019-release-1.3.rst

@@ -12,7 +12,7 @@ The routed layout of `cqe_compact`, drawn by `make flow-picture-final CQE_AREA=c
 
 ## Status
 
-**Release 1.3 is commit c9f44e4**, with the level `cqe_compact`, signed off in the recorded run and in its release run on c9f44e4. Commit c9f44e4 adds to the recorded commit 2942847 only the records, documents, tools notes and the layout picture, none of which the layout reads. It is the function of `cqe_eco1` (the released RTL with ECO 1's patch set) laid out afresh in a die of 220.32 x 177.12 um, 39,023 um2 against the goal of at most 39,100 um2 and 5.2% below release 1.1's 41,150.6 um2, at 70.0% utilization at placement (its own band of 70% +/- 2) with every region of the placed rows under 76% (south band 75.0%). The first routed layout of its settings met setup at SS by +39.9 ps and hold at FF by +10.7 ps with no router violation (run 018, commit 73a6a16). The recorded run (`make signoff --record` of all five levels from a clean checkout of 2942847 with an empty `build/`, one command with no step by hand, 05:58 to 10:25, run 019) gave SIGNOFF PASS for `cqe_compact`, 30 checks passed, faults 11 of 11, goals 2 of 2 (die 39,023.1 um2, 0.8426 nonzeros per lane per cycle), nothing pending, with setup +58.7 ps at SS, hold +7.9 ps at FF, 0.97% of static drop and 175.9 mW, and SIGNOFF PASS again for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1` with every figure of release 1.2 unchanged in `runs/signoff.csv`. Its release run (`signoff run --release` on c9f44e4 in the recorded build, run 019) gave SIGNOFF PASS, 31 checks passed, faults 11 of 11, goals 2 of 2 and record 17 of 17, every figure equal to the recorded run's, nothing open. Cell area was recovered by 1.5% at placement (global placement without its timing-driven buffering), not the 3% that the plan counted on: synthesis already builds the smallest cells and gave nothing back at any setting, and the final layout is 0.3% larger than the trial's (run 018). `make handoff CQE_AREA=compact` builds its hand-off set, and doc/integration.rst says what changes for the chip top.
+**Release 1.3 is commit c9f44e4**, with the level `cqe_compact`, signed off in the recorded run and in its release run on c9f44e4. Commit c9f44e4 adds to the recorded commit 2942847 only the records, documents, tools notes and the layout picture, none of which the layout reads. It is the function of `cqe_eco1` (the released RTL with ECO 1's patch set) laid out afresh in a die of 220.32 x 177.12 um, 39,023 um2 against the goal of at most 39,100 um2 and 5.2% below release 1.1's 41,150.6 um2, at 70.0% utilization at placement (its own band of 70% +/- 2) with every region of the placed rows under 76% (south band 75.0%). The first routed layout of its settings met setup at SS by +39.9 ps and hold at FF by +10.7 ps with no router violation (run 018, commit 73a6a16). The recorded run (`make signoff --record` of all five levels from a clean checkout of 2942847 with an empty `build/`, one command with no step by hand, 05:58 to 10:25, run 019) gave SIGNOFF PASS for `cqe_compact`, 30 checks passed, faults 11 of 11, goals 2 of 2 (die 39,023.1 um2, 0.8426 nonzeros per lane per cycle), nothing pending, with setup +58.7 ps at SS, hold +7.9 ps at FF, 0.97% of static drop and 175.9 mW, and SIGNOFF PASS again for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1` with every figure of release 1.2 unchanged in `runs/signoff.csv`. Its release run (`signoff run --release` on c9f44e4 in the recorded build, run 019) gave SIGNOFF PASS, 31 checks passed, faults 11 of 11, goals 2 of 2 and record 17 of 17, every figure equal to the recorded run's, nothing open. The release runs of `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1` on c9f44e4 passed too, each with the record check equal to the recorded run's figures (run 019), so every level of release 1.3 is signed off at release on its commit. Cell area was recovered by 1.5% at placement (global placement without its timing-driven buffering), not the 3% that the plan counted on: synthesis already builds the smallest cells and gave nothing back at any setting, and the final layout is 0.3% larger than the trial's (run 018). `make handoff CQE_AREA=compact` builds its hand-off set, and doc/integration.rst says what changes for the chip top.
 
 **Release 1.2 is commit 8e9b442**, with the ECO levels `cqe_eco1` and `cqe_fast_eco1`, each built by the ECO stage on its released level's routed database as make rebuilds it. Each keeps that level's outline, pins, pin order and LEF abstract byte for byte, its placement (no released cell moved, 0 resized) and its clock tree, with the new flops and the replaced gates as the only exceptions of the sign-off's frozen check. The recorded run (`make signoff --record` of all four levels from a clean checkout of 738bc14 with an empty `build/`, one command with no step by hand, run 017) gave SIGNOFF PASS for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1`, with the frozen check passing on both ECO levels, every own check passing and nothing pending; the released levels came out with release 1.1's figures and the ECO levels with those of run 016. Commit 8e9b442 adds to 738bc14 only the CI layout, documents and the record, none of which the layout reads. The release runs on 8e9b442 (`signoff run --release` on each ECO configuration in the recorded build, run 017) gave SIGNOFF PASS for `cqe_eco1` and for `cqe_fast_eco1`, 32 checks passed each, frozen 11 of 11, faults 12 of 12 and record 17 of 17, with nothing open. The release run of `cqe` on 8e9b442 gave SIGNOFF PASS, 31 checks passed, nothing open (run 017); that of `cqe_fast` was not run (see below), and `cqe_fast` stays signed off at release by release 1.1 (run 014) and passed whole again in run 017. `make handoff CQE_ECO=eco1` and `make handoff CQE_ECO=eco1 CQE_GRADE=fast` build the ECO levels' hand-off sets, and doc/integration.rst says what changes for the chip top.
 
@@ -86,7 +86,7 @@ Figures of the recorded run of all four levels (run 017, commit 738bc14), which 
 | Throughput | 0.8426 (rows of 12) | 0.8387 (rows of 12) |
 | Size | 82,344 placed cells without fill and taps | 84,196 placed cells without fill and taps |
 | Power | 175.7 mW at TT on the workload | 191.5 mW at TT on the workload |
-| Sign-off | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14), and at release, 32 checks passed, nothing open (run 017, 8e9b442) | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14), and at release, 32 checks passed, nothing open (run 017, 8e9b442) |
+| Sign-off | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14), and at release, 32 checks passed, nothing open (run 017, 8e9b442); recorded again with release 1.3, 31 checks passed (run 019, 2942847), and at release 1.3, 32 checks passed, record 17 of 17 (run 019, c9f44e4) | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14), and at release, 32 checks passed, nothing open (run 017, 8e9b442); recorded again with release 1.3, 31 checks passed (run 019, 2942847), and at release 1.3, 32 checks passed, record 17 of 17 (run 019, c9f44e4) |
 
 ## Build and test
 
