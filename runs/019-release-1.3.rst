@@ -171,4 +171,4 @@ With the machine's Python the same target passed (54 tests, 8 cases, 0 differ). 
 CI
 --
 
-``.ci/run`` on a clean clone of commit 6b68a35 (the recorded commit's layout inputs with the records of run 018) with an empty HOME folder and an empty ``build/``, on this machine's 15 cores with nothing else running, 10:27:37 to 10:52:59: 28 of 28 steps passed in 25.3 minutes (1,519 s in ``make ci``), against 15.2 minutes for four configurations in run 017. The first pipeline (cores 0 to 7) bounds the time: the layouts of ``cqe`` (447 s), ``cqe_eco1`` (390 s) and ``cqe_compact`` (about 6 minutes) in series, with the last level's scan shift after them. ``cqe_compact``'s function sign-off (lock, design, bench) took 209 s beside the speed grade's layouts, and the mutants and coverage ran once for each RTL and bench, on ``cqe`` and ``cqe_eco1``. CI's own run on the landing of commit 18f7b5f (this run's records on c9f44e4) passed in 1,619 s (27.0 minutes), 7% over the dry run.
+``.ci/run`` on a clean clone of commit 6b68a35 (the recorded commit's layout inputs with the records of run 018) with an empty HOME folder and an empty ``build/``, on this machine's 15 cores with nothing else running, 10:27:37 to 10:52:59: 28 of 28 steps passed in 25.3 minutes (1,519 s in ``make ci``), against 15.2 minutes for four configurations in run 017. The first pipeline (cores 0 to 7) bounds the time: the layouts of ``cqe`` (447 s), ``cqe_eco1`` (390 s) and ``cqe_compact`` (about 6 minutes) in series, with the last level's scan shift after them. ``cqe_compact``'s function sign-off (lock, design, bench) took 209 s beside the speed grade's layouts, and the mutants and coverage ran once for each RTL and bench, on ``cqe`` and ``cqe_eco1``. CI's own run on the landing of commit 18f7b5f (this run's records on c9f44e4) passed in 1,619 s (27.0 minutes), 7% over the dry run. A second dry run on a clean clone of commit 8925496 (the release runs' records), with an empty HOME and an empty ``build/``, with nothing else running, 15:08:21 to 15:31:02: 28 of 28 steps passed, 1,359 s in ``make ci``.
