@@ -129,7 +129,7 @@ endif
 flow-check: $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def $(FLOW_SCAN_EN_START) $(FLOW_CELLS_AFTER_PLACEMENT_FILE)
 	FLOW_DEF=$< FLOW_SCAN_EN_START=$(FLOW_SCAN_EN_START) \
 		FLOW_CELLS_AFTER_PLACEMENT=$(if $(CQE_ECO),$$(cat $(FLOW_CELLS_AFTER_PLACEMENT_FILE))) \
-		FLOW_CONFIG=$(abspath $(FLOW_CONFIG_FILE)) FLOW_PENDING=$(wildcard signoff/pending) \
+		FLOW_CONFIG=$(abspath $(FLOW_CONFIG_FILE)) FLOW_PENDING=$(wildcard tb/pending) \
 		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 	$(if $(CQE_AREA),python3 scripts/region_density.py $< --config $(FLOW_CONFIG_FILE))
 
@@ -188,7 +188,7 @@ flow-route-check: $(if $(FLOW_BUILT),,flow-final)
 	$(foreach m,$(FLOW_MODES),rm -f $(FLOW_REPORTS)/route_check_$(m).txt && \
 		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/route_check.tcl) RUN_LOG_NAME_STEM=8_route_check_$(m) \
 		CQE_MODE=$(m) CQE_SDC=$(abspath constraints/$(m).sdc) CQE_CHECK_STEM=$(FLOW_CHECK_STEM) CQE_LEVEL=$(CQE_LEVEL) \
-		CQE_PENDING=$(abspath $(wildcard signoff/pending)) > /dev/null &&) true
+		CQE_PENDING=$(abspath $(wildcard tb/pending)) > /dev/null &&) true
 	cat $(foreach m,$(FLOW_MODES),$(FLOW_REPORTS)/route_check_$(m).txt)
 	$(foreach m,$(FLOW_MODES),grep -q '^ROUTE CHECK PASSED' $(FLOW_REPORTS)/route_check_$(m).txt &&) true
 

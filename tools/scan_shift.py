@@ -314,7 +314,7 @@ def main():
     lines.append("")
     lines.append(f"balance: shortest {shortest}, longest {longest}, ratio {balance:.3f} (limit {BALANCE})")
     # a balance miss that the pending list names is reported and does not fail
-    pending = Path("signoff/pending")
+    pending = Path("tb/pending")
     listed = pending.exists() and any(line.split()[:1] == ["chain_balance"] for line in pending.read_text().splitlines())
     if balance < BALANCE and listed:
         lines.append(f"LISTED chains differ by more than 10%: {shortest} to {longest} flops (pending row chain_balance)")
