@@ -31,6 +31,7 @@ module cqe
   logic                                 in_beat_valid;
   logic                                 in_beat_ready;
   logic [255:0]                         in_beat_data;
+  logic                                 in_beat_consumed;
   logic                                 out_beat_valid;
   logic                                 out_beat_ready;
   logic [127:0]                         out_beat_data;
@@ -115,6 +116,7 @@ module cqe
     .in_beat_valid  (in_beat_valid),
     .in_beat_ready  (in_beat_ready),
     .in_beat_data   (in_beat_data),
+    .in_beat_consumed (in_beat_consumed),
     .out_beat_valid (out_beat_valid),
     .out_beat_ready (out_beat_ready),
     .out_beat_data  (out_beat_data),
@@ -129,6 +131,7 @@ module cqe
     .in_beat_valid (in_beat_valid),
     .in_beat_ready (in_beat_ready),
     .in_beat_data  (in_beat_data),
+    .in_beat_consumed (in_beat_consumed),
     .cfg_rows      (cfg_rows),
     .cfg_q         (cfg_q),
     .cfg_multisets (cfg_multisets),

@@ -8,6 +8,7 @@ module cqe_decoder
   input  logic               in_beat_valid,
   output logic               in_beat_ready,
   input  logic [255:0]       in_beat_data,
+  output logic               in_beat_consumed,
 
   output logic [12:0]        cfg_rows,
   output logic [2:0]         cfg_q,
@@ -367,6 +368,9 @@ module cqe_decoder
       endcase
     end
   end
+
+  // a beat is consumed when the action stage takes it, used or discarded
+  assign in_beat_consumed = b_pop;
 
   // the clock gate enable must come from registers, so it repeats the header branch above
   assign config_write = b_valid && state == STATE_HEADER && b_config && !b_bad && !pass_active;

@@ -21,6 +21,7 @@ module cqe_fabric_port
   output logic         in_beat_valid,
   input  logic         in_beat_ready,
   output logic [255:0] in_beat_data,
+  input  logic         in_beat_consumed,
   input  logic         out_beat_valid,
   output logic         out_beat_ready,
   input  logic [127:0] out_beat_data,
@@ -46,6 +47,7 @@ module cqe_fabric_port
   logic         out_read;
   logic         out_full;
   logic         head_valid;
+  logic         consumed;
 
   // link reset request, fab side
   // The pointers clear at the first edge that sees the acknowledge and the request drops
@@ -107,6 +109,14 @@ module cqe_fabric_port
     out_credit_pin <= out_credit & fab_enable;
   end
 
+  // A beat's entry is released, and its credit returned, once the decoder has
+  // consumed it. A beat that the decoder holds unconsumed at core_reset is
+  // fetched again after it. The pulse is registered off the decoder's late
+  // consume decision, and one that was taken before the reset still counts.
+  always_ff @(posedge core_clk) begin
+    consumed <= in_beat_consumed & ~core_reset & ~link_reset;
+  end
+
   // inbound
   cqe_inbound_fifo #(
     .WIDTH        (256),
@@ -120,8 +130,10 @@ module cqe_fabric_port
     .write_data  (in_data_pin),
     .read_seen   (read_seen),
     .core_clear  (link_reset),
+    .core_rewind (core_reset),
     .read_enable (core_read),
     .pop         (in_beat_valid & in_beat_ready),
+    .commit      (consumed),
     .head_valid  (head_valid),
     .head_data   (in_beat_data)
   );

@@ -14,8 +14,10 @@ module cqe_inbound_fifo #(
 
   // read side, core_clk
   input  logic                  core_clear,
+  input  logic                  core_rewind,
   input  logic                  read_enable,
   input  logic                  pop,
+  input  logic                  commit,
   output logic                  head_valid,
   output logic [WIDTH-1:0]      head_data
 );
@@ -26,11 +28,15 @@ module cqe_inbound_fifo #(
   logic [ADDRESS_BITS:0] write_next;
   logic [ADDRESS_BITS:0] write_gray;
   logic [ADDRESS_BITS:0] write_gray_seen;
+  logic [ADDRESS_BITS:0] fetch_binary;
+  logic [ADDRESS_BITS:0] fetch_next;
+  logic [ADDRESS_BITS:0] fetch_gray;
   logic [ADDRESS_BITS:0] read_binary;
   logic [ADDRESS_BITS:0] read_next;
   logic [ADDRESS_BITS:0] read_gray;
   logic [ADDRESS_BITS:0] read_gray_seen;
-  logic [DEPTH-1:0]      read_select;
+  logic [DEPTH-1:0]      rewind_select;
+  logic [DEPTH-1:0]      fetch_select;
   logic [WIDTH-1:0]      head_next;
   logic [WIDTH-1:0]      entry [DEPTH];
   logic                  empty;
@@ -97,39 +103,67 @@ module cqe_inbound_fifo #(
     end
   end
 
-  // read pointer and head register
-  assign empty = read_gray == write_gray_seen;
-  assign load = read_enable & ~empty & (~head_valid | pop);
-  assign read_next = read_binary + 1'b1;
+  // Read pointer: the beats that the reader has consumed (commit). Only it
+  // crosses to the write side, so an entry stays in place, and uncredited,
+  // until its beat is consumed.
+  assign read_next = read_binary + {{ADDRESS_BITS{1'b0}}, commit};
 
   always_ff @(posedge core_clk) begin
     if (core_clear) begin
       read_binary <= '0;
       read_gray <= '0;
-    end else if (load) begin
+    end else if (commit) begin
       read_binary <= read_next;
       read_gray <= read_next ^ (read_next >> 1);
     end
   end
 
-  // One-hot copy of the read address, so the 256-bit word select starts from flops.
+  // Fetch pointer and head register. The fetch pointer runs ahead of the read
+  // pointer by the beats that the reader holds, and a rewind takes it back to
+  // the first beat not consumed, so those beats are fetched again.
+  assign empty = fetch_gray == write_gray_seen;
+  assign load = read_enable & ~empty & (~head_valid | pop);
+  assign fetch_next = fetch_binary + 1'b1;
+
   always_ff @(posedge core_clk) begin
     if (core_clear) begin
-      read_select <= DEPTH'(1);
+      fetch_binary <= '0;
+      fetch_gray <= '0;
+    end else if (core_rewind) begin
+      fetch_binary <= read_next;
+      fetch_gray <= read_next ^ (read_next >> 1);
     end else if (load) begin
-      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      fetch_binary <= fetch_next;
+      fetch_gray <= fetch_next ^ (fetch_next >> 1);
+    end
+  end
+
+  // One-hot copy of the fetch address, so the 256-bit word select starts from flops.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      rewind_select[i] = read_next[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      fetch_select <= DEPTH'(1);
+    end else if (core_rewind) begin
+      fetch_select <= rewind_select;
+    end else if (load) begin
+      fetch_select <= {fetch_select[DEPTH-2:0], fetch_select[DEPTH-1]};
     end
   end
 
   always_comb begin
     head_next = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_next = head_next | (entry[i] & {WIDTH{read_select[i]}});
+      head_next = head_next | (entry[i] & {WIDTH{fetch_select[i]}});
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_clear) begin
+    if (core_clear | core_rewind) begin
       head_valid <= 1'b0;
     end else if (load) begin
       head_valid <= 1'b1;
@@ -138,7 +172,7 @@ module cqe_inbound_fifo #(
     end
   end
 
-  // The head holds a beat across core_reset, so its gate opens on a load only.
+  // The head is read again after a rewind, so its gate opens on a load only.
   cqe_clock_gate u_head_gate (
     .clk         (core_clk),
     .enable      (load),

@@ -59,7 +59,7 @@ module cqe_lane
   // admission
   logic                 window_full;
   logic                 admit;
-  logic [1:0]           admit_tag;
+  logic [TAG_BITS-1:0]  admit_tag;
   logic                 row_open;
   logic [ACC_BANKS-1:0] bank_busy;
 
@@ -72,7 +72,7 @@ module cqe_lane
       row_open <= 1'b0;
     end else if (admit) begin
       if (nz_row_end) begin
-        admit_tag <= (admit_tag == 2'(ACC_BANKS - 1)) ? 2'd0 : admit_tag + 2'd1;
+        admit_tag <= (admit_tag == TAG_BITS'(ACC_BANKS - 1)) ? '0 : admit_tag + 1'b1;
       end
       row_open <= ~nz_row_end;
     end
@@ -84,7 +84,7 @@ module cqe_lane
   logic [7:0]  issue_addr;
   logic [30:0] issue_coef;
   logic [1:0]  issue_matrix;
-  logic [1:0]  issue_tag;
+  logic [TAG_BITS-1:0]  issue_tag;
 
   cqe_lane_window u_window (
     .clk           (clk),
@@ -109,7 +109,7 @@ module cqe_lane
   // request register, cycle 0
   logic [30:0] req_coef;
   logic [1:0]  req_matrix;
-  logic [1:0]  req_tag;
+  logic [TAG_BITS-1:0]  req_tag;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -130,7 +130,7 @@ module cqe_lane
   // tag shift register, indexed by the cycle that reads it
   logic        stage_valid [2:7];
   logic [1:0]  stage_matrix [2:7];
-  logic [1:0]  stage_tag [2:7];
+  logic [TAG_BITS-1:0]  stage_tag [2:7];
   logic [30:0] stage_coef [2:4];
   logic [3:0]  stage_bank [2:3];
 
@@ -189,7 +189,7 @@ module cqe_lane
   always_comb begin
     for (int k = 0; k < ACC_BANKS; k++) begin
       for (int j = 0; j < MATRICES; j++) begin
-        add_next[k][j] = ~reset_q & stage_valid[7] & (stage_tag[7] == 2'(k)) & (stage_matrix[7] == 2'(j));
+        add_next[k][j] = ~reset_q & stage_valid[7] & (stage_tag[7] == TAG_BITS'(k)) & (stage_matrix[7] == 2'(j));
       end
     end
   end
@@ -205,7 +205,7 @@ module cqe_lane
   logic [ACC_BANKS-1:0] bank_closed;
   logic [ACC_BANKS-1:0] bank_done;
   logic [4:0]           pending [ACC_BANKS];
-  logic [1:0]           push_tag;
+  logic [TAG_BITS-1:0]  push_tag;
   logic                 push;
   logic [ACC_BANKS-1:0] push_here;
 
@@ -214,7 +214,7 @@ module cqe_lane
 
   always_comb begin
     for (int k = 0; k < ACC_BANKS; k++) begin
-      push_here[k] = push & (push_tag == 2'(k));
+      push_here[k] = push & (push_tag == TAG_BITS'(k));
     end
   end
 
@@ -222,7 +222,7 @@ module cqe_lane
   // keep the admit fan-out off the count's adder. A product is added at least
   // eight cycles after its admission, so the count never runs below its adds.
   logic                 counted_admit;
-  logic [1:0]           counted_tag;
+  logic [TAG_BITS-1:0]  counted_tag;
   logic                 counted_row_end;
 
   always_ff @(posedge clk) begin
@@ -248,8 +248,8 @@ module cqe_lane
       logic admit_here;
       logic count_here;
       logic add_here;
-      admit_here = admit & (admit_tag == 2'(k));
-      count_here = counted_admit & (counted_tag == 2'(k));
+      admit_here = admit & (admit_tag == TAG_BITS'(k));
+      count_here = counted_admit & (counted_tag == TAG_BITS'(k));
       add_here = |add_select[k];
       busy_next[k] = ~push_here[k] & (bank_busy[k] | admit_here);
       closed_next[k] = ~push_here[k] & (bank_closed[k] | (count_here & counted_row_end));
@@ -280,7 +280,7 @@ module cqe_lane
     if (reset_q) begin
       push_tag <= '0;
     end else if (push) begin
-      push_tag <= (push_tag == 2'(ACC_BANKS - 1)) ? 2'd0 : push_tag + 2'd1;
+      push_tag <= (push_tag == TAG_BITS'(ACC_BANKS - 1)) ? '0 : push_tag + 1'b1;
     end
   end
 

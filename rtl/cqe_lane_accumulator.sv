@@ -12,7 +12,7 @@ module cqe_lane_accumulator
   input  logic [ACC_BANKS-1:0]                     clear,
 
   // row read
-  input  logic [1:0]                               read_bank,
+  input  logic [TAG_BITS-1:0]                      read_bank,
   output logic [MATRICES-1:0][30:0]                row_y
 );
 

@@ -12,7 +12,7 @@ module cqe_lane_window
   input  logic [7:0]  admit_addr,
   input  logic [30:0] admit_coef,
   input  logic [1:0]  admit_matrix,
-  input  logic [1:0]  admit_tag,
+  input  logic [TAG_BITS-1:0] admit_tag,
   output logic        full,
 
   // issue
@@ -21,7 +21,7 @@ module cqe_lane_window
   output logic [7:0]  issue_addr,
   output logic [30:0] issue_coef,
   output logic [1:0]  issue_matrix,
-  output logic [1:0]  issue_tag
+  output logic [TAG_BITS-1:0] issue_tag
 );
 
   typedef struct packed {
@@ -29,7 +29,7 @@ module cqe_lane_window
     logic [7:0]  addr;
     logic [30:0] coef;
     logic [1:0]  matrix;
-    logic [1:0]  tag;
+    logic [TAG_BITS-1:0] tag;
   } entry_t;
 
   // Entries stay in the place they were loaded into. Their order is kept in a

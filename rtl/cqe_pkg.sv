@@ -3,7 +3,8 @@ package cqe_pkg;
   // sizing
   localparam int LANES = 4;
   localparam int WINDOW = 16;
-  localparam int ACC_BANKS = 4;
+  localparam int ACC_BANKS = 5;
+  localparam int TAG_BITS = $clog2(ACC_BANKS);
   localparam int ROW_FIFO_DEPTH = 4;
   localparam int ROW_WINDOW = 16;
 

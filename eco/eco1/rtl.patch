@@ -2,7 +2,7 @@ Functional ECO 1, RTL: the pass number in word 3 of status beats and DISCARD_RES
 
 --- a/rtl/cqe_decoder.sv
 +++ b/rtl/cqe_decoder.sv
-@@ -141,6 +141,15 @@
+@@ -142,6 +142,15 @@
    logic [30:0] stat_count;
    logic [30:0] stat_header;
  
@@ -18,7 +18,7 @@ Functional ECO 1, RTL: the pass number in word 3 of status beats and DISCARD_RES
    // configuration clock
    logic config_clk;
    logic config_reset;
-@@ -257,9 +266,7 @@
+@@ -258,9 +267,7 @@
        unique case (state)
          STATE_RESYNC: begin
            if (b_header && b_start_flag) begin
@@ -29,7 +29,7 @@ Functional ECO 1, RTL: the pass number in word 3 of status beats and DISCARD_RES
                emit = 1'b1;
                emit_code = STATUS_DISCARD_RESET[2:0];
                discard_clear = 1'b1;
-@@ -494,6 +501,22 @@
+@@ -498,6 +505,22 @@
      end
    end
  
@@ -52,7 +52,7 @@ Functional ECO 1, RTL: the pass number in word 3 of status beats and DISCARD_RES
    // lane l takes rows l, l + LANES and so on, and lane_rows counts them up to its current one
    for (genvar l = 0; l < LANES; l++) begin : g_lane
      logic [NZ_BITS:0] slot;
-@@ -559,10 +582,13 @@
+@@ -563,10 +586,13 @@
        stat_code <= emit_code;
        stat_count <= emit_count;
        stat_header <= emit_header;
