@@ -166,14 +166,14 @@ def main():
     args = parser.parse_args()
 
     cases = [
+        ("W=16, 5 banks", 16, 5),
         ("W=16, 4 banks", 16, 4),
-        ("W=8, 2 banks", 8, 2),
     ]
     print(f"lanes {args.lanes}, {args.passes} passes of {args.rows} rows, "
           f"{args.witness_cycles}-cycle witness load a pass, stream depth {args.stream_depth}")
     print(f"{'window':<16}{'row':>5}{'lanes only':>12}{'with combine':>14}")
     for name, window, acc_banks in cases:
-        for row_length in (12, 3):
+        for row_length in (12, 8, 3):
             figures = []
             for combine in (False, True):
                 figures.append(measure(args.lanes, window, acc_banks, row_length, args.passes,
