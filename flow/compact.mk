@@ -19,4 +19,9 @@ export CQE_PIN_PLACES = abstract
 # those buffers stay in the placement that the floorplan check measures. The
 # repair after the tree adds only those that the routed timing needs.
 export GPL_TIMING_DRIVEN = 0
+
+# A target density of 0.05 above the lowest spreads the lanes' accumulator
+# banks into the lane band. At 0.20 they gathered under the combine unit and
+# the south band placed at 77.4%.
+export PLACE_DENSITY_LB_ADDON = 0.05
 export PRE_RESIZE_TCL = $(CQE_FLOW_DIR)/resize_pre.tcl
