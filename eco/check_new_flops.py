@@ -9,6 +9,7 @@ sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from netlist_patch import Netlist, read_liberty, direction_of  # noqa: E402
 
 CLOCK_CELLS = re.compile(r"^(BUF|CKINV|INV|HB)")
+HOLD_BUFFERS = re.compile(r"^(BUF|HB)")
 
 
 def main():
@@ -53,6 +54,18 @@ def main():
                 return f"{master} {instance}"
             net = pins.get("A")
 
+    def scan_driver(net):
+        """the flop behind a scan input, through any hold buffers on the way"""
+        seen = set()
+        while net in driver and net not in seen:
+            seen.add(net)
+            instance, _ = driver[net]
+            master, pins = netlist.instances[instance]
+            if not HOLD_BUFFERS.match(master):
+                return instance
+            net = pins.get("A")
+        return ""
+
     def ungated_core(instance):
         master, pins = netlist.instances.get(instance, ("", {}))
         return "CLK" in pins and source(pins["CLK"]) == "core_clk"
@@ -95,10 +108,10 @@ def main():
             if not ungated_core(neighbour):
                 failures.append(f"{name}: chain neighbour {neighbour} is not on an ungated core_clk leaf")
         si = pins.get("SI")
-        if driver.get(si, ("", ""))[0] != before:
+        if scan_driver(si) != before:
             failures.append(f"{name}: scan input {si} is not driven by {before}")
         after_si = netlist.instances.get(after, ("", {}))[1].get("SI")
-        if driver.get(after_si, ("", ""))[0] != name:
+        if scan_driver(after_si) != name:
             failures.append(f"{name}: does not drive the scan input of {after}")
 
     for failure in failures:

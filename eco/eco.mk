@@ -73,7 +73,8 @@ $(FLOW_RESULTS)/eco.done: $(FLOW_RESULTS)/eco.sha
 	rm -f $(addprefix $(FLOW_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds)
 	python3 eco/netlist_patch.py --released $(ECO_START)/6_final.v --patched $(SYNTH_DIR)/cqe.v \
 		--liberty $$(cat $(SYNTH_DIR)/run/libraries.txt) --prefix $(CQE_ECO) \
-		--edit $(FLOW_RESULTS)/eco_edit.json --tcl $(FLOW_RESULTS)/eco_edit.tcl | tee $(FLOW_REPORTS)/eco_edit.txt
+		--edit $(FLOW_RESULTS)/eco_edit.json --tcl $(FLOW_RESULTS)/eco_edit.tcl > $(FLOW_REPORTS)/eco_edit.txt; \
+		status=$$?; cat $(FLOW_REPORTS)/eco_edit.txt; exit $$status
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/eco_stage.tcl) RUN_LOG_NAME_STEM=6_eco \
 		ECO_START_ODB=$(ECO_START)/6_final.odb ECO_START_SPEF=$(ECO_START)/6_final.spef \
 		ECO_EDIT_TCL=$(FLOW_RESULTS)/eco_edit.tcl ECO_SCAN_ORDER=$(ECO_START_REPORTS)/scan_order.csv \
@@ -91,7 +92,7 @@ $(FLOW_RESULTS)/eco.done: $(FLOW_RESULTS)/eco.sha
 	test -s $(FLOW_RESULTS)/6_final.gds
 	python3 eco/check_new_flops.py --netlist $(FLOW_RESULTS)/6_final.v --edit $(FLOW_RESULTS)/eco_edit.json \
 		--order $(FLOW_REPORTS)/scan_order.csv --liberty $$(cat $(SYNTH_DIR)/run/libraries.txt) \
-		| tee $(FLOW_REPORTS)/eco_flop_check.txt
+		> $(FLOW_REPORTS)/eco_flop_check.txt; status=$$?; cat $(FLOW_REPORTS)/eco_flop_check.txt; exit $$status
 	$(MAKE) --no-print-directory -j2 $(foreach m,func shift,eco-timing-before-$(m) eco-timing-after-$(m))
 	cat $(foreach s,before after,$(foreach m,func shift,$(FLOW_REPORTS)/eco_timing_$(s)_$(m).txt))
 	touch $@

@@ -203,6 +203,7 @@ figure logic_cells_removed $removed_cells
 
 set buffer_master [$db findMaster [setting ECO_ISOLATE_BUFFER]]
 set index 0
+set isolate_drivers {}
 foreach net_name [lsort [dict keys $isolated]] {
   set net [find_net $net_name]
   incr index
@@ -211,6 +212,7 @@ foreach net_name [lsort [dict keys $isolated]] {
   set output [odb::dbNet_create $block ${name}_y]
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
+  dict set isolate_drivers $name [[$net getFirstOutput] getInst]
   foreach load [dict get $loaded $net_name] {
     lassign $load inst_name pin
     set iterm [[find_inst $inst_name] findITerm $pin]
@@ -278,8 +280,18 @@ foreach inst $new_insts {
   dict set new_names [$inst getName] 1
 }
 set targets {}
+
+# An isolating buffer goes beside the driver of the net that it taps. Placed
+# among its loads, it left a long wire on a released driver, which the repair
+# may not size, and a reset path of the edit failed setup after routing.
+foreach name [dict keys $isolate_drivers] {
+  dict set targets $name [inst_center [dict get $isolate_drivers $name]]
+}
 for { set round 0 } { $round < 6 } { incr round } {
   foreach inst $new_insts {
+    if { [dict exists $isolate_drivers [$inst getName]] } {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0
@@ -662,6 +674,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [setting ECO_START_SPEF]
+}
+
+# The released parasitics of a touched net lack the pins that the edit put on
+# it, so a new load far from the net's driver looked free. Each touched net
+# takes the placement estimate instead.
+foreach name [dict keys $touched] {
+  est::estimate_parasitic_net $name
 }
 set before_repair {}
 set held_cells {}
