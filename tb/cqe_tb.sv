@@ -68,6 +68,7 @@ module cqe_tb;
   bit reset_junk = 0;
   longint beats_sent = 0;
   bit measure_armed = 0;
+  bit measure_at_point = 0;
   realtime measure_start = 0;
   realtime last_send_time = 0;
   int fab_reset_cycles = 0;
@@ -93,6 +94,7 @@ module cqe_tb;
   int statuses_received = 0;
   realtime last_result_time = 0;
   realtime last_beat_time = 0;
+  longint last_discard_count = -1;
   bit file_compare = 0;
   out_beat_t file_results [$];
   out_beat_t file_statuses [$];
@@ -254,9 +256,11 @@ module cqe_tb;
         in_credits--;
         beats_sent++;
         last_send_time = $realtime;
-        if (measure_armed) begin
+        if (measure_armed && (!measure_at_point || (beat[255] && beat[253:250] == TYPE_POINT))) begin
           measure_armed = 0;
           measure_start = $realtime;
+          // the POINT is transferred at the next edge
+          if (measure_at_point) measure_start += FAB_HIGH + FAB_LOW;
         end
         window_check(beat);
         model.push(beat);
@@ -366,6 +370,7 @@ module cqe_tb;
     last_beat_time = $realtime;
     if (beat[31]) begin
       statuses_received++;
+      if (beat[3:0] == DISCARD_RESET) last_discard_count = longint'(beat[62:32]);
       if (!beat[63] || !beat[95] || !beat[127] || beat[30:4] != 27'd0 || beat[126:96] != 31'd0)
         miss($sformatf("status beat %s breaks the format", beat_text(beat)));
       match_status(beat);
@@ -439,10 +444,11 @@ module cqe_tb;
   endtask
 
   // settled: every result and status already caused is known to be in the
-  // outbound FIFO, so none may be lost
-  task automatic core_reset(bit settled = 0);
+  // outbound FIFO, so none may be lost. exact: no inbound credit is on its
+  // way back, so every beat that the sender holds uncredited is discarded.
+  task automatic core_reset(bit settled = 0, bit exact = 0);
     realtime asserted;
-    model.core_reset(IN_DEPTH - in_credits, settled);
+    model.core_reset(IN_DEPTH - in_credits, settled, exact);
     asserted = $realtime;
     core_rst_n = 1'b0;
     hold_reset(1, 0, asserted);
@@ -720,17 +726,20 @@ module cqe_tb;
 
   // tests
 
-  task automatic measured_passes(int passes, int rows, int per_matrix, string figure);
+  // consecutive passes of `cfg.rows` rows, each after a load of the whole
+  // witness; from_point counts from the first POINT, else from the first beat
+  task automatic measured_passes(config_t cfg, int passes, int per_matrix, int matrices, bit from_point,
+                                 string figure, output real rate);
     nz_t nz [$];
     longint nonzeros;
     realtime elapsed;
-    real rate;
-    config_t cfg;
+    int results_before;
     gap_percent = 0;
     credit_percent = 100;
     nonzeros = 0;
+    results_before = results_received;
     new_world(1);
-    cfg = r1cs_config(rows);
+    measure_at_point = from_point;
     measure_armed = 1;
     for (int p = 0; p < passes; p++) begin
       if (p == 0) begin
@@ -742,25 +751,48 @@ module cqe_tb;
       send_witness(0, 512);
       send(point_beat(stimulus.below(POINTS), 0));
       nz.delete();
-      add_shaped_rows(nz, rows, per_matrix, 3, MAX_COLUMNS);
+      add_shaped_rows(nz, cfg.rows, per_matrix, matrices, MAX_COLUMNS);
       nonzeros += nz.size();
       send_rows(nz);
     end
     settle();
-    if (results_received != passes) miss($sformatf("%0d results for %0d passes", results_received, passes));
+    if (results_received - results_before != passes)
+      miss($sformatf("%0d results for %0d passes", results_received - results_before, passes));
     elapsed = last_result_time - measure_start;
     rate = real'(nonzeros) / (real'(LANES) * elapsed / core_period);
-    $display("%0d passes of %0d rows, %0d nonzeros in %0.0f core cycles", passes, rows, nonzeros,
-             elapsed / core_period);
+    $display("%0d passes of %0d rows of %0d nonzeros, %0d nonzeros in %0.0f core cycles from the first %s", passes,
+             cfg.rows, per_matrix * matrices, nonzeros, elapsed / core_period, from_point ? "POINT" : "beat");
     $display("FIGURE %s %0.4f", figure, rate);
   endtask
 
+  // rows of 8 (four nonzeros of each matrix of one multiset of degree 2)
+  // counted from the first POINT, then rows of 12 shaped like R1CS
   task automatic test_workload();
-    measured_passes(3, 4096, 4, "nz_per_lane_cycle");
+    config_t cfg;
+    real rate;
+    for (int shape = 0; shape < 2; shape++) begin
+      if (shape == 0) begin
+        cfg.rows = MAX_ROWS;
+        cfg.q = 1;
+        cfg.multisets[0] = multiset(2, 0, 1, 0);
+        cfg.constants[0] = stimulus.m31();
+        for (int i = 1; i < 4; i++) begin
+          cfg.multisets[i] = 8'd0;
+          cfg.constants[i] = 31'd0;
+        end
+      end else begin
+        cfg = r1cs_config(MAX_ROWS);
+      end
+      measured_passes(cfg, 3, 4, 2 + shape, shape == 0, shape == 0 ? "nz_per_lane_cycle" : "nz_per_lane_cycle_rows12",
+                      rate);
+      if (shape == 0 && rate < 0.8)
+        miss($sformatf("rows of 8 ran at %0.4f nonzeros per lane per cycle, below 0.8", rate));
+    end
   endtask
 
   task automatic test_short_rows();
-    measured_passes(2, 2048, 1, "nz_per_lane_cycle_short");
+    real rate;
+    measured_passes(r1cs_config(2048), 2, 1, 3, 0, "nz_per_lane_cycle_short", rate);
   endtask
 
   task automatic run_case(string name);
@@ -1037,6 +1069,144 @@ module cqe_tb;
       send_small_pass(1, stimulus.range(1, 12));
       send_pause = 0;
       settle();
+    end
+
+    waiting_header();
+  endtask
+
+  // a header that waits behind a running pass
+
+  localparam int WAITING_BEATS = 7;
+  localparam int LONG_ROW = 400;
+  localparam int WAIT_SAMPLE = 300;
+  localparam int RESULT_CREDIT_GRACE = 4;
+
+  // one row of LONG_ROW nonzeros a lane, all on one witness column, so that
+  // every lane waits for the same bank and runs long after the decoder has
+  // passed the last beat; a CONFIG and six payload beats follow at once
+  task automatic long_pass_with_waiting_header();
+    nz_t nz [$];
+    int column;
+    column = stimulus.below(MAX_COLUMNS);
+    send(config_beat(random_config(LANES), 0));
+    send_table(0, 32);
+    send_witness(column / 8, 1);
+    send(point_beat(stimulus.below(POINTS), 0));
+    for (int r = 0; r < LANES; r++) begin
+      for (int x = 0; x < LONG_ROW; x++) nz.push_back(random_nonzero(column, stimulus.below(4), x == LONG_ROW - 1));
+    end
+    send_rows(nz);
+    send(config_beat(random_config(LANES), 0));
+    for (int i = 0; i < WAITING_BEATS - 1; i++) send(junk_payload());
+  endtask
+
+  // from the last nonzero beat on, every beat sent behind it keeps its
+  // credit until the pass's result is out; with until_result at 0 the task
+  // returns WAIT_SAMPLE cycles after the last beat, for a reset
+  task automatic watch_waiting_credits(bit until_result);
+    int results_before;
+    int behind;
+    int idle;
+    int early;
+    int early_cycles [$];
+    results_before = results_received;
+    while (send_queue.size() > WAITING_BEATS) @(negedge fab_clk);
+    idle = 0;
+    while (results_received == results_before) begin
+      @(negedge fab_clk);
+      behind = WAITING_BEATS - send_queue.size();
+      early_cycles.push_back(behind - (IN_DEPTH - in_credits));
+      if (send_queue.size() == 0) idle++;
+      if (idle == WAIT_SAMPLE) begin
+        $display("waiting header: %0d beats uncredited %0d cycles after the last beat, %0d expected",
+                 IN_DEPTH - in_credits, WAIT_SAMPLE, WAITING_BEATS);
+        if (IN_DEPTH - in_credits != WAITING_BEATS)
+          miss($sformatf("%0d beats uncredited while the pass runs, expected the waiting header and the %0d behind it",
+                         IN_DEPTH - in_credits, WAITING_BEATS - 1));
+        if (!until_result) return;
+      end
+      if (idle > 20000) begin
+        miss("no result of the long pass after 20000 cycles");
+        return;
+      end
+    end
+    if (idle < WAIT_SAMPLE)
+      miss($sformatf("the long pass ended %0d cycles after the last beat, before the header's wait was seen", idle));
+
+    // a credit may cross a few cycles ahead of the result beat
+    early = 0;
+    for (int i = 0; i + RESULT_CREDIT_GRACE < early_cycles.size(); i++)
+      if (early_cycles[i] > early) early = early_cycles[i];
+    if (early > 0)
+      miss($sformatf("%0d credits of the waiting header and the beats behind it came back before the result", early));
+    wait_drained();
+    $display("waiting header: result %0d cycles after the last beat, every credit back after it", idle);
+  endtask
+
+  task automatic waiting_header();
+    longint received;
+    longint sent;
+    int uncredited;
+    int consumed;
+    int expected;
+    gap_percent = 0;
+    credit_percent = 100;
+    new_world(1);
+    for (int round = 0; round < 3; round++) begin
+      if (round < 2) begin
+        // the credits come back once the result is out, or core_rst_n alone
+        // acts while they wait
+        long_pass_with_waiting_header();
+        watch_waiting_credits(round == 0);
+        uncredited = IN_DEPTH - in_credits;
+        expected = WAITING_BEATS;
+      end else begin
+        // the decoder stopped by a full outbound FIFO with every inbound
+        // credit used: BAD_HEADER beats fill the fabric's buffer and the FIFO
+        credit_hold = 0;
+        while (out_outstanding > 0) @(posedge fab_clk);
+        credit_hold = 1;
+        received = beats_received;
+        sent = beats_sent;
+        for (int i = 0; i < 2 * OUT_DEPTH + IN_DEPTH + 8; i++) send(header_beat(4'(stimulus.range(6, 15)), 0, 1'b0));
+        wait_inbound_still();
+        send_queue.delete();
+        uncredited = IN_DEPTH - in_credits;
+        consumed = int'(beats_sent - sent) - uncredited;
+        expected = IN_DEPTH;
+        if (beats_received - received != OUT_DEPTH || uncredited != IN_DEPTH || consumed < 2 * OUT_DEPTH)
+          miss($sformatf("with outbound credits withheld: %0d beats out, %0d inbound beats taken and %0d uncredited",
+                         beats_received - received, consumed, uncredited));
+
+        // the four in the outbound FIFO stay, a status still in the decoder
+        // is lost, and the beats not yet parsed are discarded
+        if (consumed >= 2 * OUT_DEPTH) model.forget_statuses(uncredited + consumed - 2 * OUT_DEPTH);
+      end
+      if (round == 0) continue;
+
+      // the count is the beats left uncredited and those sent before the
+      // header with S, three of them after the long pass
+      send_pause = 1;
+      if (round == 1) begin
+        send(junk_payload());
+        send(witness_header(3, 2, 0));
+        send(junk_payload());
+        expected += 3;
+      end
+      send(config_beat(random_config(LANES), 1));
+      core_reset(round == 2, 1);
+      send_pause = 0;
+      wait_inbound_still();
+      if (round == 2 && (in_credits != IN_DEPTH || beats_received - received != OUT_DEPTH))
+        miss($sformatf("after the reset: %0d inbound beats uncredited, %0d beats out, expected 0 and %0d",
+                       IN_DEPTH - in_credits, beats_received - received, OUT_DEPTH));
+      credit_hold = 0;
+      settle();
+      $display("waiting header: DISCARD_RESET count %0d after a reset with %0d beats uncredited, %0d expected",
+               last_discard_count, uncredited, expected);
+      if (last_discard_count != expected)
+        miss($sformatf("DISCARD_RESET count %0d after a reset with %0d beats uncredited, expected %0d",
+                       last_discard_count, uncredited, expected));
     end
   endtask
 

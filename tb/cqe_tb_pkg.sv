@@ -405,16 +405,30 @@ package cqe_tb_pkg;
     endfunction
 
     // core reset alone: beats still in the inbound FIFO are discarded by the
-    // resynchronization, and up to `unconsumed` of them were sent before it
-    function void core_reset(int unconsumed, bit settled);
+    // resynchronization, and up to `unconsumed` of them were sent before it.
+    // With no credit on its way back the count is exactly `unconsumed`.
+    function void core_reset(int unconsumed, bit settled, bit exact = 0);
       if (!settled) begin
         foreach (results[i]) results[i].optional = 1;
         foreach (statuses[i]) statuses[i].optional = 1;
       end
       forget_all();
       resync = 1;
-      discard_low = 0;
+      discard_low = exact ? unconsumed : 0;
       discard_high = unconsumed;
+    endfunction
+
+    // the last `count` statuses expected will never come: their beats were
+    // not parsed before a reset, or their status was still in the decoder
+    function void forget_statuses(int count);
+      for (int i = 0; i < count; i++) begin
+        if (statuses.size() == 0) begin
+          bench_error($sformatf("%0d statuses to forget, %0d expected", count, i));
+          return;
+        end
+        status_counts[statuses[statuses.size() - 1].code]--;
+        void'(statuses.pop_back());
+      end
     endfunction
 
     // link reset, alone or with the core reset: both FIFOs are emptied

@@ -62,7 +62,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
        pass_running = 0;
        pass_has_rows = 0;
        pass_may_run = 0;
-@@ -427,6 +443,16 @@
+@@ -441,6 +457,16 @@
        discard_high = 0;
      endfunction
  
@@ -79,7 +79,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
      function void expect_status(bit [3:0] code, longint count_low, longint count_high, bit [30:0] header,
                                  bit optional);
        expect_t item;
-@@ -436,7 +462,8 @@
+@@ -450,7 +476,8 @@
        item.count_low = count_low;
        item.count_high = count_high;
        item.header = header;
@@ -89,7 +89,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
        item.optional = optional;
        item.pass_number = passes_started;
        // a status may pass the result of a pass that is still running
-@@ -458,7 +485,7 @@
+@@ -472,7 +499,7 @@
        if (resync) begin
          if (header && beat[254]) begin
            resync = 0;
@@ -98,7 +98,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
          end else begin
            discard_low++;
            discard_high++;
-@@ -585,8 +612,14 @@
+@@ -599,8 +626,14 @@
        endcase
      endfunction
  
@@ -113,7 +113,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
        pass_running = 1;
        pass_has_rows = 0;
        pass_may_run = 1;
-@@ -701,6 +734,7 @@
+@@ -715,6 +748,7 @@
        item.header = 0;
        item.ahead = 0;
        item.behind = 0;
@@ -132,7 +132,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
  
    // sender
    beat_t send_queue [$];
-@@ -96,6 +98,7 @@
+@@ -98,6 +100,7 @@
    bit file_compare = 0;
    out_beat_t file_results [$];
    out_beat_t file_statuses [$];
@@ -140,7 +140,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
  
    // values the bench has sent, for building passes
    bit [30:0] world_witness [MAX_COLUMNS];
-@@ -121,19 +124,23 @@
+@@ -123,19 +126,23 @@
    end
  
    // stimulus follows the run's name and +seed, never the simulator's seed
@@ -168,7 +168,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
    // misses and the end of a run
  
    function automatic string now();
-@@ -280,6 +287,10 @@
+@@ -284,6 +291,10 @@
             count >= item.count_low && count <= item.count_high;
    endfunction
  
@@ -179,7 +179,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
    function automatic void match_result(out_beat_t beat);
      expect_t item;
      while (model.results.size() > 0) begin
-@@ -336,6 +347,9 @@
+@@ -340,6 +351,9 @@
      if (!status_fits(item, beat))
        miss($sformatf("status beat %s has count %0d, expected %0d..%0d", beat_text(beat), beat[62:32],
                       item.count_low, item.count_high));
@@ -189,10 +189,10 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
      while (model.results.size() > 0 && model.results[0].id < item.ahead) begin
        if (!model.results[0].optional)
          miss($sformatf("status beat code %0d overtook the result of pass %0d", item.code,
-@@ -366,7 +380,9 @@
-     last_beat_time = $realtime;
+@@ -371,7 +385,9 @@
      if (beat[31]) begin
        statuses_received++;
+       if (beat[3:0] == DISCARD_RESET) last_discard_count = longint'(beat[62:32]);
 -      if (!beat[63] || !beat[95] || !beat[127] || beat[30:4] != 27'd0 || beat[126:96] != 31'd0)
 +      status_log.push_back(beat);
 +      if (!beat[63] || !beat[95] || !beat[127] || beat[30:4] != 27'd0 || beat[126:120] != 7'd0 ||
@@ -200,7 +200,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
          miss($sformatf("status beat %s breaks the format", beat_text(beat)));
        match_status(beat);
        if (file_compare) match_file_status(beat);
-@@ -772,11 +788,17 @@
+@@ -804,11 +820,17 @@
      string line;
      string in_path;
      string out_path;
@@ -220,7 +220,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
      in_file = $fopen(in_path, "r");
      if (in_file == 0) begin
        $display("case %s: no file %s", name, in_path);
-@@ -823,8 +845,8 @@
+@@ -855,8 +877,8 @@
        if (case_out[i][31]) file_statuses.push_back(case_out[i]);
        else file_results.push_back(case_out[i]);
      end
@@ -231,7 +231,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
  
      link_reset(1);
      for (int i = 0; i < count; i++) send(case_in[i]);
-@@ -977,8 +999,8 @@
+@@ -1009,8 +1031,8 @@
      settle();
  
      // mid-pass and mid-packet with the inbound FIFO drained, so the count of
@@ -242,7 +242,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
      for (int round = 0; round < 3; round++) begin
        partial_pass(64, 9);
        wait_drained();
-@@ -1010,7 +1032,7 @@
+@@ -1042,7 +1064,7 @@
          end
          default: core_reset();
        endcase
@@ -251,7 +251,58 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
  
        // the first beat goes in the first fabric cycle after the release
        send_small_pass(1, stimulus.range(1, 40));
-@@ -1050,6 +1072,7 @@
+@@ -1149,6 +1171,8 @@
+     int uncredited;
+     int consumed;
+     int expected;
++    int first;
++    int point;
+     gap_percent = 0;
+     credit_percent = 100;
+     new_world(1);
+@@ -1161,6 +1185,13 @@
+         uncredited = IN_DEPTH - in_credits;
+         expected = WAITING_BEATS;
+       end else begin
++        // a pass since the last resynchronization, which the held status
++        // beats carry in word 3
++        point = stimulus.below(POINTS);
++        send_setup(0, LANES);
++        send_pass(point, LANES);
++        settle();
++
+         // the decoder stopped by a full outbound FIFO with every inbound
+         // credit used: BAD_HEADER beats fill the fabric's buffer and the FIFO
+         credit_hold = 0;
+@@ -1171,6 +1202,7 @@
+         for (int i = 0; i < 2 * OUT_DEPTH + IN_DEPTH + 8; i++) send(header_beat(4'(stimulus.range(6, 15)), 0, 1'b0));
+         wait_inbound_still();
+         send_queue.delete();
++        first = status_log.size();
+         uncredited = IN_DEPTH - in_credits;
+         consumed = int'(beats_sent - sent) - uncredited;
+         expected = IN_DEPTH;
+@@ -1208,6 +1240,19 @@
+         miss($sformatf("DISCARD_RESET count %0d after a reset with %0d beats uncredited, expected %0d",
+                        last_discard_count, uncredited, expected));
+     end
++
++    // the four held beats carry the pass of before the reset and leave ahead
++    // of DISCARD_RESET, which carries no pass
++    for (int i = 0; i <= OUT_DEPTH; i++) begin
++      if (first + i >= status_log.size()) begin
++        miss($sformatf("%0d status beats after the full outbound FIFO's reset, expected %0d", i, OUT_DEPTH + 1));
++        break;
++      end
++      if (i < OUT_DEPTH ? (status_log[first + i][3:0] != BAD_HEADER ||
++                           status_log[first + i][127:96] != pass_word(16'd1, 1'b1, 7'(point))) :
++                          status_log[first + i] != status_beat(DISCARD_RESET, IN_DEPTH, 31'd0))
++        miss($sformatf("status beat %0d after the full outbound FIFO's reset is %s", i, beat_text(status_log[first + i])));
++    end
+   endtask
+ 
+   // fab_rst_n alone
+@@ -1220,6 +1265,7 @@
  
    task automatic test_link_reset();
      int results_before;
@@ -259,7 +310,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
      config_t cfg;
      gap_percent = 10;
      new_world(1);
-@@ -1093,15 +1116,16 @@
+@@ -1263,15 +1309,16 @@
      reset_junk = 0;
      fab_cycles(1000);
  
@@ -280,7 +331,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
      credit_hold = 0;
      settle();
  
-@@ -1447,7 +1471,7 @@
+@@ -1617,7 +1664,7 @@
  
      if (model.status_counts[STRAY] < 2 || model.status_counts[BAD_HEADER] < 21 ||
          model.status_counts[TRUNCATED] < 4 || model.status_counts[NO_PASS] < 4 ||
@@ -289,7 +340,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
        miss($sformatf("status beats planned but not caused: STRAY %0d BAD_HEADER %0d TRUNCATED %0d NO_PASS %0d DISCARD_RESET %0d",
                       model.status_counts[STRAY], model.status_counts[BAD_HEADER], model.status_counts[TRUNCATED],
                       model.status_counts[NO_PASS], model.status_counts[DISCARD_RESET]));
-@@ -1590,20 +1614,23 @@
+@@ -1760,20 +1807,23 @@
      gap_percent = 5;
      credit_hold = 1;
      new_world(1);
@@ -319,7 +370,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
                       model.results.size()));
  
      core_reset(1);
-@@ -1616,21 +1643,564 @@
+@@ -1786,21 +1836,564 @@
        miss($sformatf("%0d results after the credits came back, expected %0d", results_received, OUT_DEPTH + 3));
    endtask
  
@@ -887,7 +938,7 @@ Functional ECO 1, testbench: word 3 of every status beat and DISCARD_RESET after
      stimulus = new(hash);
      hash = hash ^ 64'h5eed_5eed_5eed_5eed;
      timing = new(hash);
-@@ -1644,23 +2214,26 @@
+@@ -1814,23 +2407,26 @@
      scan_in = '0;
  
      power_on_reset();
