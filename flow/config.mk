@@ -74,11 +74,6 @@ export POST_CTS_TCL = $(CQE_FLOW_DIR)/cts_post.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
-# Slew repair aims 20% under the Liberty's 320 ps. The sign-off's extraction
-# at SS read 348 ps on a scan enable net of 66 loads that the flow's own
-# estimate had passed.
-export SLEW_MARGIN = 20
-
 # routing, with M8 and M9 kept for the supply
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

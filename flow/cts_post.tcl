@@ -271,7 +271,37 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   }
 }
 
+# The scan enable tree has no timing in functional mode, so the repair would
+# take its buffers out as idle and hang up to 148 scan enable pins on one
+# net, 368 ps of slew at SS. Its buffers and nets are held through the repair.
+set scan_enable_held {}
+set scan_enable_nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while { [llength $scan_enable_nets] > 0 } {
+  set net [lindex $scan_enable_nets 0]
+  set scan_enable_nets [lrange $scan_enable_nets 1 end]
+  if { [$net isDoNotTouch] } {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend scan_enable_held $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+      lappend scan_enable_held $inst
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        lappend scan_enable_nets $output
+      }
+    }
+  }
+}
+utl::info FLW 9056 "Scan enable tree held through the repair: [llength $scan_enable_held] buffers and nets."
+
 repair_timing_helper
+foreach object $scan_enable_held {
+  $object setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
