@@ -273,7 +273,8 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 
 # The scan enable tree has no timing in functional mode, so the repair would
 # take its buffers out as idle and hang up to 148 scan enable pins on one
-# net, 368 ps of slew at SS. Its buffers and nets are held through the repair.
+# net, 368 ps of slew at SS. Its buffers and nets, and the port buffers, are
+# held through the repair.
 set scan_enable_held {}
 set scan_enable_nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
 while { [llength $scan_enable_nets] > 0 } {
@@ -297,6 +298,21 @@ while { [llength $scan_enable_nets] > 0 } {
   }
 }
 utl::info FLW 9056 "Scan enable tree held through the repair: [llength $scan_enable_held] buffers and nets."
+
+# port buffers, which the repair may take out as idle as well
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend scan_enable_held $inst
+    }
+  }
+}
 
 repair_timing_helper
 foreach object $scan_enable_held {

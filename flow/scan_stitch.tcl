@@ -165,6 +165,30 @@ for { set index 0 } { $index < $chain_count } { incr index } {
   lassign [pin_place $out_port] x y
   add_buffer "scan_out_buffer_$index" $chain_net $out_net $x [expr { $y + 2 * $dbu }]
 }
+# Port buffering passed in_valid by in one layout, which left the port on an
+# AND gate. A link input without a buffer of its own gets one at its pin.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if { ![regexp {^(in_valid|in_data\[[0-9]+\]|out_credit)$} $name] || $net eq "NULL" } {
+    continue
+  }
+  set loads [$net getITerms]
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  if { [llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set buffered [odb::dbNet_create $block "${name}_buffered"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  lassign [pin_place $bterm] x y
+  add_buffer "input_buffer_[regsub -all {[][]} $name _]" $net $buffered $x [expr { $y + 2 * $dbu }]
+  utl::info FLW 9033 "Input $name had no buffer of its own and gets one."
+}
 global_connect
 
 set lengths [write_chain_files]
