@@ -78,8 +78,8 @@ The last column names the testbench run (``+test=NAME``) or other check that cov
    * - S2
      - Eight window entries and two accumulator banks cannot sustain 0.8 nonzeros per lane per cycle. They reach about 0.75 with rows of 8, and 0.81 at best with witness loads.
      - high
-     - The window holds W = 16 entries, and each lane has four accumulator banks with a 2-bit bank tag.
-     - the lane-rate cycle model (0.850 with W = 16 and four banks, 0.701 with W = 8 and two), then ``workload`` (0.8426)
+     - The window holds W = 16 entries, and each lane has five accumulator banks with a 3-bit bank tag.
+     - the lane-rate cycle model (0.815 with W = 16 and five banks on rows of 8 with a witness load before each pass), then ``workload`` (rows of 8)
    * - S3
      - A reset of one domain in mid-pass leaves part of the old pass, such as rows in the lanes and row FIFOs or a decoder inside a packet, to corrupt or block the next pass.
      - high

@@ -346,7 +346,7 @@ An outbound beat holds four 32-bit words, word i in ``out_data[32i+31:32i]``. Bi
    * - 3
      - bit 31 = 1, bits 30:0 = 0 in the levels of release 1.1. In the ECO levels ``cqe_eco1`` and ``cqe_fast_eco1``: bit 31 = 1, bits 30:24 = 0, N in bits 23:8, P in bit 7 and k in bits 6:0, as given below
 
-In the ECO levels, word 3 tells which pass a status beat concerns. N is the number of POINT headers taken since the decoder last resynchronized after a reset, modulo 2^16. P is 1 when at least one POINT header has been taken since then, and k is the point number of the last POINT header taken, or 0 while P is 0. N wraps after 65,535 to 0 with P = 1, so N = 0 with P = 1 means a count of a multiple of 2^16. The three fields are those that stood when the decoder took the beat that caused the status, so a status beat that waits for the arbiter or for credits keeps them while later POINT headers are taken. A POINT header that is not taken (BAD_HEADER) does not move them. The result beats are the same in all levels.
+In the ECO levels, word 3 tells which pass a status beat concerns. N is the number of POINT headers taken since the decoder last resynchronized after a reset, modulo 2^16. P is 1 when at least one POINT header has been taken since then, and k is the point number of the last POINT header taken, or 0 while P is 0. N wraps after 65,535 to 0 with P = 1, so N = 0 with P = 1 means a count of a multiple of 2^16. The three fields are those that stood when the decoder took the beat that caused the status, so a status beat that waits for the arbiter or for credits keeps them while later POINT headers are taken. A status sent when a header arrives carries the fields of before that header, also when it is a POINT. A POINT header that is not taken (BAD_HEADER) does not move them. The result beats are the same in all levels.
 
 In the ECO levels DISCARD_RESET marks each resynchronization, and every status beat leaves after the DISCARD_RESET of its own resynchronization. Resets that come before the DISCARD_RESET of an earlier one has been written into the outbound FIFO merge into one resynchronization with one DISCARD_RESET. This happens when a second reset comes before the first header with S, or when the DISCARD_RESET waits in the decoder's status register for outbound credits and a reset clears it (a status that the decoder had not yet sent is lost). DISCARD_RESET does not separate results, so a result written into the outbound FIFO before such a reset can stand between two resynchronizations without a marker of its own.
 
@@ -362,7 +362,7 @@ In the ECO levels DISCARD_RESET marks each resynchronization, and every status b
    * - 1
      - DISCARD_RESET
      - when the first header with S arrives after a reset, if at least one beat was discarded before it. In the ECO levels at every such header, with a count of 0 when no beat was discarded
-     - beats discarded since the reset
+     - beats discarded since the reset, or since the last of merged resets
      - 0
    * - 2
      - STRAY
@@ -381,7 +381,7 @@ In the ECO levels DISCARD_RESET marks each resynchronization, and every status b
      - the cut packet's header
    * - 5
      - NO_PASS
-     - when a NONZERO header arrives outside a pass, or when a pass receives its last row with payload beats of the packet still to come
+     - when a NONZERO header arrives outside a pass, or when a payload beat of a NONZERO packet arrives after the beat that completed the pass's rows (a header in that place gives TRUNCATED)
      - outside a pass the header's length field, otherwise the payload beats still to come
      - the NONZERO header
 
@@ -482,7 +482,7 @@ Each reset port is active low and asynchronous, and is synchronized inside. Eith
      - reset, outbound credits to 4
      - reset, outbound credits to 4
    * - inbound FIFO
-     - kept, and its beats are parsed after the reset
+     - kept, and every beat that the decoder has not consumed is parsed after the reset
      - emptied
      - emptied
    * - outbound FIFO
@@ -498,13 +498,13 @@ Each reset port is active low and asynchronous, and is synchronized inside. Eith
      - undefined
      - undefined
    * - ``in_credit`` during the reset
-     - 0, since nothing is consumed
-     - 0
-     - 0
+     - 0 from 4 ``core_clk`` cycles plus 10 ``fab_clk`` cycles after the fall, since nothing is consumed
+     - 0 from 4 ``fab_clk`` cycles after the fall
+     - 0 from 4 ``fab_clk`` cycles after the fall of ``fab_rst_n``
    * - ``out_valid`` during the reset
-     - beats already in the outbound FIFO may be sent
-     - 0
-     - 0
+     - beats already in the outbound FIFO are sent when credits allow
+     - 0 from 4 ``fab_clk`` cycles after the fall
+     - 0 from 4 ``fab_clk`` cycles after the fall of ``fab_rst_n``
    * - beats accepted during the reset
      - yes, on credits that the sender holds
      - none, since ``in_valid`` and ``out_credit`` are ignored

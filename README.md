@@ -4,7 +4,7 @@ Flathead-CQE is the constraint and quotient evaluator of a folding-scheme proof 
 
 ![Routed layout of cqe_fast](doc/layout.png)
 
-The routed layout of `cqe_fast` in the recorded run, drawn by `make flow-picture-final CQE_GRADE=fast` from the routed DEF: the sixteen witness banks in facing pairs along the north edge with their 8 um channels, the eight lane SRAMs in the middle band, the table SRAM at the east edge, and the signal wires on M4 (red, vertical) and M5 (green, horizontal). Both links leave on the south edge. The layout of `cqe` has the same floorplan.
+The routed layout of `cqe_fast` in the recorded run, drawn by `make flow-picture-final CQE_GRADE=fast` from the routed DEF: the sixteen witness banks in facing pairs along the north edge with their 8 um channels, the eight lane SRAMs in the middle band, the table SRAM at the east edge, and the signal wires on M4 (green, horizontal) and M5 (red, vertical). Both links leave on the south edge. The layout of `cqe` has the same floorplan.
 
 ![Routed layout of cqe_compact](doc/layout_compact.png)
 
