@@ -85,7 +85,7 @@ The block reads gamma^j, gamma^32 and Zinv_k from the table as written and compu
 Units
 =====
 
-L is the lane count, the sizing parameter ``LANES`` (2 to 4, planned 4). Cell counts are estimates for L = 4 and are replaced by the first synthesis. The lane estimate includes about 1,500 cells for the window of 16 entries and the four accumulator banks.
+L is the lane count, the sizing parameter ``LANES`` (2 to 4, planned 4). Cell counts are estimates for L = 4 and are replaced by the first synthesis. The lane estimate includes about 1,500 cells for the window of 16 entries and the accumulator banks.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ The estimated total is about 76,900 synthesized cells. Scan, the clock tree and 
      - 16
      - entries of a lane's reorder window
    * - ``ACC_BANKS``
-     - 4
+     - 5
      - accumulator banks of a lane, each holding y_0 to y_3 of one row
    * - ``ROW_FIFO_DEPTH``
      - 4
@@ -179,6 +179,8 @@ Decoder
 
 The decoder pops beats from the inbound FIFO and parses packets as the Flathead-CQE interface describes. A NONZERO beat is held in a staging register and released when every lane whose slot is valid takes its slot in the same cycle, so all streamers fill at once. Table words are written one a cycle and witness beats one a cycle.
 
+The inbound FIFO has two pointers on the core side. The fetch pointer loads the head register, from which the decoder takes beats into its class and action stages. The read pointer moves a cycle after the action stage consumes a beat, used or discarded, and only the read pointer crosses to the fabric side, so a beat's entry and credit are released when the decoder consumes it.
+
 The stall rule keeps passes apart. A pass runs from its POINT header until its result has been written into the outbound FIFO. While a pass runs, a CONFIG, TABLE, WITNESS or POINT header waits at the head of the inbound FIFO without being consumed, so witness, table and configuration never change under a pass. NONZERO headers and headers of unknown type are handled at once.
 
 The decoder counts the row ends that it passes to each lane against that lane's quota of rows, so that no lane ever starts a row beyond the pass. After any reset it resynchronizes on the S flag, and it consumes every beat that it discards, so that the beat's credit returns. The Flathead-CQE interface gives the quotas and the handling of every malformed input.
@@ -188,7 +190,7 @@ Lane and gather pipeline
 
 The gather crossbar is scheduled by time slots and has no arbiter. A slot counter s counts 0 to L - 1, one step a cycle from reset, and every unit that needs it keeps its own copy, reset together. In the cycle with slot s, bank b belongs to lane (b + s) mod L. Each lane owns about 16/L banks in every cycle, and no two lanes ever address one bank.
 
-A lane's reorder window holds W = 16 nonzeros that have not issued. In each cycle it issues its oldest entry whose bank (column bits 3:0) the lane owns in that cycle. Each entry carries a 2-bit accumulator bank tag. The bank select advances at every row end of the lane, so the window may hold nonzeros of four consecutive rows of its lane, and an entry of a fifth row waits at admission.
+A lane's reorder window holds W = 16 nonzeros that have not issued. In each cycle it issues its oldest entry whose bank (column bits 3:0) the lane owns in that cycle. Each entry carries a 3-bit accumulator bank tag. The bank select advances at every row end of the lane, so the window may hold nonzeros of five consecutive rows of its lane, and an entry of a sixth row waits at admission.
 
 .. list-table:: Gather stages
    :header-rows: 1
@@ -280,14 +282,16 @@ Clocks
      - 0.909 ns (1.1 GHz)
      - link registers, credit counters, the link sides of both FIFOs
 
-The two clocks are asynchronous. Only Gray-coded FIFO pointers, the reset synchronizer inputs and the reset handshake of the fabric port cross between them, each through ``cqe_sync``, with the FIFO words that the pointers qualify. The scan chain that passes from ``fab_clk`` to ``core_clk`` flops through its lockup latch is used in shift mode alone, where both clocks run in phase. The ``core_clk`` tree is rooted at its south pin and runs a trunk up the lane band. SRAM clock pins hang on the register tree, not on a separate macro tree, each fed from a tree buffer that brings it within about 10 ps of the registers' mean arrival, because the macros need 50 ps of hold at every corner. The tree buffers are LVT, which cuts the insertion delay at SS from about 340 ps to about 260 ps and the derate on the unshared part of each path with it. The ``fab_clk`` tree covers only the fabric port.
+The two clocks are asynchronous. The function holds at any periods at or above the rated ones while the ``core_clk`` period is at most 14 times the ``fab_clk`` period, because the sender's wait of 64 ``fab_clk`` cycles after ``fab_rst_n`` rises must cover the release handshake of at most 8 ``fab_clk`` and 4 ``core_clk`` cycles. The figures in this specification and in the Flathead-CQE interface are for the rated periods.
+
+Only Gray-coded FIFO pointers, the reset synchronizer inputs and the reset handshake of the fabric port cross between them, each through ``cqe_sync``, with the FIFO words that the pointers qualify. The scan chain that passes from ``fab_clk`` to ``core_clk`` flops through its lockup latch is used in shift mode alone, where both clocks run in phase. The ``core_clk`` tree is rooted at its south pin and runs a trunk up the lane band. SRAM clock pins hang on the register tree, not on a separate macro tree, each fed from a tree buffer that brings it within about 10 ps of the registers' mean arrival, because the macros need 50 ps of hold at every corner. The tree buffers are LVT, which cuts the insertion delay at SS from about 340 ps to about 260 ps and the derate on the unshared part of each path with it. The ``fab_clk`` tree covers only the fabric port.
 
 Resets
 ======
 
 Each clock has its own active-low reset port, asynchronous at the port and synchronized inside by a two-stage ``cqe_sync`` in ``cqe_reset``. Every register uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The synchronized resets are ``core_reset`` (core clock) and ``fab_reset`` (fabric clock). While the core side of the fabric port takes part in the link reset handshake it raises ``link_reset``, and every core unit takes ``reset`` = ``core_reset`` or ``link_reset``, which it may register once before fanning it out. Every clock gate is open while its domain is in reset, so gated registers take their reset values. The entry gates of both FIFOs are the exception. They open only for a write, and writes are blocked while the writing side is in reset, so a reset never overwrites a waiting beat. With ``scan_mode`` = 1 the reset ports drive the synchronized resets directly, so that resets can be controlled in test.
 
-``core_rst_n`` alone resets the decoder, the configuration registers, the streamers, the lanes, the gather and the combine unit, and aborts the running pass. It leaves the link registers, both FIFOs and the credit counters alone. Beats that arrive during the reset on credits already granted wait in the inbound FIFO and are parsed afterwards. Results and status beats already in the outbound FIFO are sent when credits allow.
+``core_rst_n`` alone resets the decoder, the configuration registers, the streamers, the lanes, the gather and the combine unit, and aborts the running pass. It leaves the link registers, both FIFOs and the credit counters alone, and takes the inbound FIFO's fetch pointer back to its read pointer, so every beat that the decoder held but had not consumed is fetched again. These beats, and those that arrive during the reset on credits already granted, are parsed afterwards. Results and status beats already in the outbound FIFO are sent when credits allow.
 
 ``fab_rst_n`` alone resets the link registers and the credit counters (outbound credits to 4) and empties both FIFOs by a handshake. The fabric side's reset is synchronized into the core domain, where it raises ``link_reset``. The core side then stops reading and writing the FIFOs, clears its pointers, lets its pointer synchronizers flush, and acknowledges. Traffic restarts only when both sides have seen the release, so no Gray pointer ever jumps. ``link_reset`` resets the whole core datapath as ``core_rst_n`` does, so the running pass is aborted. Both resets together act as ``fab_rst_n`` alone.
 
@@ -531,7 +535,7 @@ Link flow control
 Credit counts
 -------------
 
-The sender's inbound count resets to 16, the depth of the inbound FIFO. After the link reset the FIFO is empty, and each credit stands for one free entry, so the FIFO never overflows, even while ``core_rst_n`` holds the decoder and nothing is popped. The credit loop (port register, FIFO write, pointer synchronization into the core, pop, pointer synchronization back, credit register and the fabric stop's turnaround) is 12 to 15 fabric cycles. With 16 beats in flight the link carries 16/15 beats a fabric cycle or more, above the 0.76 that 0.8 nonzeros per lane per cycle need at L = 4 (3.36 G nonzeros/s over four slots at 1.1 GHz).
+The sender's inbound count resets to 16, the depth of the inbound FIFO. After the link reset the FIFO is empty, and each credit stands for one free entry, so the FIFO never overflows, even while ``core_rst_n`` holds the decoder and nothing is consumed. The credit loop (port register, FIFO write, pointer synchronization into the core, head register, the decoder's class and action stages, read pointer, pointer synchronization back, credit register and the fabric stop's turnaround) is 12 to 13 fabric cycles at 0.952 ns and 11 to 13 at 0.833 ns when the decoder consumes each beat at once. With 16 beats in flight the link carries 16/13 beats a fabric cycle or more, above the 0.76 that 0.8 nonzeros per lane per cycle need at L = 4 (3.36 G nonzeros/s over four slots at 1.1 GHz).
 
 The block's outbound count resets to 4, the fabric stop's receive buffer. The outbound link carries one result a pass and a status beat for each malformed input, so four credits never limit the throughput. The outbound FIFO has the same depth.
 
@@ -542,14 +546,16 @@ Row window
 
 A lane that runs ahead of the others fills its buffers, blocks the staging register of the beat stream, and so stalls the lane that the combine unit is waiting for. The sender's row window bounds how far ahead a lane can run. A beat may carry a nonzero of row r only if every nonzero of the rows below r - R has been sent in an earlier beat.
 
-Let r0 be the lowest row that the combine unit has not yet taken, on lane l0 = r0 mod L. If every nonzero of r0 has been sent, lane l0 completes r0 from its own buffers, because its older rows are already combined and its younger rows wait behind r0 in row order. The block can therefore stop for good only while some nonzero of r0 is unsent. The window then allows no nonzero above row r0 + R, so each other lane has sent nonzeros of at most ceil(R/L) rows above r0. Such a lane can complete those rows into its ACC_BANKS = 4 accumulator banks and its ROW_FIFO_DEPTH = 4 row FIFO entries without any pop by the combine unit, so it takes every slot sent to it, and the beat that carries the rest of r0 is always taken.
+Let r0 be the lowest row that the combine unit has not yet taken, on lane l0 = r0 mod L. If every nonzero of r0 has been sent, lane l0 completes r0 from its own buffers, because its older rows are already combined and its younger rows wait behind r0 in row order. The block can therefore stop for good only while some nonzero of r0 is unsent. The window then allows no nonzero above row r0 + R, so each other lane has sent nonzeros of at most ceil(R/L) rows above r0. Such a lane can complete those rows into its ACC_BANKS = 5 accumulator banks and its ROW_FIFO_DEPTH = 4 row FIFO entries without any pop by the combine unit, so it takes every slot sent to it, and the beat that carries the rest of r0 is always taken.
 
-ceil(R/L) <= ACC_BANKS + ROW_FIFO_DEPTH = 8 must hold at the smallest L, which is 2, so R = 16. At L = 3 each other lane holds at most 6 rows ahead, and at L = 4 at most 4, which its row FIFO alone absorbs.
+ceil(R/L) <= ACC_BANKS + ROW_FIFO_DEPTH = 9 must hold at the smallest L, which is 2, and R = 16 gives 8, one row to spare. At L = 3 each other lane holds at most 6 rows ahead, and at L = 4 at most 4, which its row FIFO alone absorbs.
 
 Throughput
 ==========
 
-The target is 0.8 nonzeros per lane per core cycle, sustained on uniformly random columns, for mean rows of at least 8 nonzeros. The workload run of the testbench prints ``FIGURE nz_per_lane_cycle X``, counting every nonzero over several consecutive passes, witness loads between them included. It uses rows shaped like R1CS (t = 3, four nonzeros a matrix, 12 a row). A second run with rows of 3 nonzeros prints its own figure.
+The target is 0.8 nonzeros per lane per core cycle, sustained on uniformly random columns, for mean rows of at least 8 nonzeros. The workload run of the testbench measures it on rows of 8. It writes a configuration with m = 4096, q = 1 and one multiset of degree 2 (matrices 0 and 1) and the whole table, and then three times the whole witness of 4,096 elements in one WITNESS packet of 512 beats, a POINT and 4,096 rows of eight nonzeros (four of matrix 0 and four of matrix 1) on columns drawn uniformly from 0 to 4095. ``FIGURE nz_per_lane_cycle`` is the nonzeros of the three passes per lane and per core cycle from the transfer of the first POINT header to the arrival of the last result, so the witness loads of the second and third passes are inside the window. It is 0.8266 in the recorded sign-off of ``cqe`` (run 020), and the bench gives 0.8230 at 0.833 ns.
+
+The same run then prints ``FIGURE nz_per_lane_cycle_rows12`` for rows shaped like R1CS (t = 3, four nonzeros a matrix, 12 a row): three passes of 4,096 rows with the whole witness loaded before each, counted from the first inbound beat to the arrival of the last result. It is 0.8609 in the same run. A second run with rows of 3 nonzeros prints its own figure.
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +570,7 @@ The target is 0.8 nonzeros per lane per core cycle, sustained on uniformly rando
    * - streamer fill
      - 1 nonzero per lane per cycle
      - derived
-   * - reorder window (W = 16, time slots) with four accumulator banks
+   * - reorder window (W = 16, time slots) with five accumulator banks
      - the workload run's measured figure
      - cycle model ``model/lane_rate.py`` and the workload run, as recorded in the run table
    * - combine unit
