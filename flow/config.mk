@@ -61,6 +61,15 @@ export PRE_RESIZE_TCL = $(CQE_SDC_FILE)
 export PRE_DETAIL_PLACE_TCL = $(CQE_SDC_FILE)
 export POST_DETAIL_PLACE_TCL = $(CQE_FLOW_DIR)/place_report.tcl
 
+# With five accumulator banks the speed grade placed at 68.0% in release
+# 1.0's outline, over its band of 66% +/- 2, so it places as cqe_compact
+# does: global placement without the buffers of its own timing estimate, and
+# the repair before detailed placement holding every net to 64 loads.
+ifeq ($(CQE_GRADE),fast)
+export GPL_TIMING_DRIVEN = 0
+export PRE_RESIZE_TCL = $(CQE_FLOW_DIR)/resize_pre.tcl
+endif
+
 # clock tree
 # LVT tree buffers take about 70 ps off the 340 ps insertion delay at SS, and
 # with it a fifth of the derate that the unshared part of each path carries.
