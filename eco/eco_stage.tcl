@@ -356,6 +356,23 @@ foreach name [dict keys $leaves] {
   dict set leaf_centers $name [leaf_center [dict get $leaves $name]]
 }
 
+# the scan enable net of a leaf's flops with the fewest pins, since the
+# floorplan check holds every scan enable net to 64 loads
+proc leaf_enable { leaf skip } {
+  set enable ""
+  foreach iterm [$leaf getITerms] {
+    set se [[$iterm getInst] findITerm SE]
+    if { $se eq "NULL" || [$se getNet] eq "NULL" || [$iterm getInst] eq $skip } {
+      continue
+    }
+    set net [$se getNet]
+    if { $enable eq "" || [llength [$net getITerms]] < [llength [$enable getITerms]] } {
+      set enable $net
+    }
+  }
+  return $enable
+}
+
 set new_flops {}
 foreach name $eco_new_flops {
   set inst [find_inst $name]
@@ -365,6 +382,10 @@ foreach name $eco_new_flops {
   set best ""
   foreach leaf [dict keys $leaves] {
     if { [dict get $leaf_use $leaf] >= $leaf_room } {
+      continue
+    }
+    set enable [leaf_enable [dict get $leaves $leaf] $inst]
+    if { $enable ne "" && [llength [$enable getITerms]] >= 64 } {
       continue
     }
     lassign [dict get $leaf_centers $leaf] leaf_x leaf_y
@@ -381,19 +402,7 @@ foreach name $eco_new_flops {
   set leaf [dict get $leaves $best]
   [$inst findITerm CLK] connect $leaf
   touch $leaf
-  # the scan enable net of this leaf's flops with the fewest pins, since the
-  # floorplan check holds every scan enable net to 64 loads
-  set enable ""
-  foreach iterm [$leaf getITerms] {
-    set se [[$iterm getInst] findITerm SE]
-    if { $se eq "NULL" || [$se getNet] eq "NULL" || [$iterm getInst] eq $inst } {
-      continue
-    }
-    set net [$se getNet]
-    if { $enable eq "" || [llength [$net getITerms]] < [llength [$enable getITerms]] } {
-      set enable $net
-    }
-  }
+  set enable [leaf_enable $leaf $inst]
   if { $enable eq "" } {
     utl::error FLW 9112 "No scan enable on leaf $best."
   }
