@@ -168,7 +168,7 @@ Known limits
 
 - The SRAM macros have typical timing views only and no layout. Every timing figure on a path that touches an SRAM, and the SRAM power in the drop analysis, is an estimate. The GDS holds the macros as abstracts, and DRC and LVS take them as their LEF pins.
 - The sign-off DRC runs on a sample of the die's windows (88 of 437 in the recorded runs), not on the whole die.
-- Throughput is 0.84 nonzeros per lane per cycle on rows of 12 in both levels (0.8426 in ``cqe``, 0.8387 in ``cqe_fast``), above the target of 0.8, but rows of 3 reach only about 0.32, because the combine unit takes one row every two cycles at four lanes.
+- Throughput on rows of 8 nonzeros, with the whole witness loaded before each pass, is 0.8266 nonzeros per lane per cycle in ``cqe`` (run 020) and 0.8230 at 0.833 ns in the bench, above the target of 0.8. Rows of 12 reach 0.86, but rows of 3 only about 0.32, because the combine unit takes one row every two cycles at four lanes.
 - In ``cqe_fast`` the inbound link binds the rate: it carries at most 0.859 nonzeros per lane per core cycle on nonzero beats alone, and witness beats share it. A pass meets 0.8 only with at least 6.74 nonzeros for each witness element sent on the link (2.9 in ``cqe``). The workload uses 97.6% of the link at 1.2 GHz.
 - The outbound link carries one beat every ``fab_clk`` cycle when each credit is returned in the cycle after its beat, and the decoder writes at most one status beat every two ``core_clk`` cycles (0.48 beats a ``fab_clk`` cycle at 0.952 ns). One result leaves per pass, so neither limits throughput.
-- Hold inside the block is judged with the block alone, one corner at a time. The levels keep +6.5 ps (``cqe_fast``) to +9.2 ps (``cqe``, ``cqe_eco1``) at FF, and ``cqe_compact`` +7.9 ps. Flat timing of the chip top, with every block's netlist and SPEF loaded, can read internal hold a few ps worse than the block alone; no flat session of a chip top has been run here, so the size of that loss for this block is not measured.
+- Hold inside the block is judged with the block alone, one corner at a time. With the mended RTL ``cqe`` keeps +10.4 ps and ``cqe_compact`` +10.1 ps at FF in their recorded sign-off, and ``cqe_fast`` +9.8 ps in a sign-off run limited to slack and electrical (run 020); in release 1.3 the levels kept +6.5 ps (``cqe_fast``) to +9.2 ps. Flat timing of the chip top, with every block's netlist and SPEF loaded, can read internal hold a few ps worse than the block alone; no flat session of a chip top has been run here, so the size of that loss for this block is not measured.

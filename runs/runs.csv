@@ -45,3 +45,11 @@ cqe_fast,019-release-1.3,c9f44e4,sign-off (release),23.5,,0,6.5,0,0,15215,67.2,r
 cqe,019-release-1.3,c9f44e4,sign-off (release),41.0,,0,9.2,0,0,15085,66.9,runs/019-release-1.3.rst
 cqe_eco1,019-release-1.3,c9f44e4,sign-off (release),35.3,,0,9.2,0,0,15118,67.0,runs/019-release-1.3.rst
 cqe_fast_eco1,019-release-1.3,c9f44e4,sign-off (release),23.5,,0,6.7,0,0,15246,67.3,runs/019-release-1.3.rst
+cqe,020-credit-and-banks,c3f714f,final (flow's report),37.2,150.8,0,11.0,0,0,,67.6,runs/020-credit-and-banks.rst
+cqe_fast,020-credit-and-banks,9915410,final (flow's report),11.3,150.2,0,10.4,0,0,,67.5,runs/020-credit-and-banks.rst
+cqe_compact,020-credit-and-banks,c3f714f,final (flow's report),59.1,172.0,0,11.2,0 (over capacity in one gcell each: M2 and M4 at mouth 6|7 and M4 at mouth 8|9; M6 in two gcells over bank 8),0,,70.9,runs/020-credit-and-banks.rst
+cqe_eco1,020-credit-and-banks,c3f714f,final (ECO stage),36.9,150.8,0,11.0,,0,,,runs/020-credit-and-banks.rst
+cqe_fast_eco1,020-credit-and-banks,9915410,final (ECO stage),9.8,150.2,0,10.3,,0,,,runs/020-credit-and-banks.rst
+cqe,020-credit-and-banks,c3f714f,sign-off (recorded),49.2,,0,10.4,0,0,15423,67.6,runs/020-credit-and-banks.rst
+cqe_fast,020-credit-and-banks,9915410,sign-off (slack and electrical only),22.6,,0,9.8,,,,67.5,runs/020-credit-and-banks.rst
+cqe_compact,020-credit-and-banks,c3f714f,sign-off (recorded),70.1,,0,10.1,0,0,15453,70.9,runs/020-credit-and-banks.rst

@@ -1,34 +1,36 @@
 name,figure,value
-cqe,bench_nz_per_lane_cycle,0.8426
+cqe,bench_nz_per_lane_cycle,0.8266
+cqe,bench_nz_per_lane_cycle_rows12,0.8609
 cqe,bench_nz_per_lane_cycle_short,0.3232
-cqe,cell_area_um2,15084.8
+cqe,cell_area_um2,15422.9
 cqe,core_area_um2,29794.5
 cqe,die_area_um2,41150.6
 cqe,excepted_endpoints,1612
 cqe,exceptions,17
-cqe,hold_slack_ns,0.009197
+cqe,hold_slack_ns,0.010376
 cqe,max_delays_ns,0.909
 cqe,period_ns,0.952
-cqe,power_mw,175.621
-cqe,setup_slack_ns,0.040979
-cqe,synth_cells,74950
-cqe,timed_endpoints,89210
-cqe,wire_length_um,662033
-cqe_compact,bench_nz_per_lane_cycle,0.8426
+cqe,power_mw,176.685
+cqe,setup_slack_ns,0.049204
+cqe,synth_cells,74746
+cqe,timed_endpoints,92006
+cqe,wire_length_um,703605
+cqe_compact,bench_nz_per_lane_cycle,0.8266
+cqe_compact,bench_nz_per_lane_cycle_rows12,0.8609
 cqe_compact,bench_nz_per_lane_cycle_short,0.3232
-cqe_compact,cell_area_um2,15075.2
+cqe_compact,cell_area_um2,15453.3
 cqe_compact,core_area_um2,27993.6
 cqe_compact,die_area_um2,39023.1
 cqe_compact,excepted_endpoints,1612
 cqe_compact,exceptions,17
-cqe_compact,hold_slack_ns,0.007928
+cqe_compact,hold_slack_ns,0.010107
 cqe_compact,max_delays_ns,0.909
 cqe_compact,period_ns,0.952
-cqe_compact,power_mw,175.897
-cqe_compact,setup_slack_ns,0.058746
-cqe_compact,synth_cells,73383
-cqe_compact,timed_endpoints,89374
-cqe_compact,wire_length_um,646861
+cqe_compact,power_mw,177.36
+cqe_compact,setup_slack_ns,0.070115
+cqe_compact,synth_cells,74490
+cqe_compact,timed_endpoints,92170
+cqe_compact,wire_length_um,652840
 cqe_eco1,bench_nz_per_lane_cycle,0.8426
 cqe_eco1,bench_nz_per_lane_cycle_short,0.3232
 cqe_eco1,cell_area_um2,15117.7

@@ -4,13 +4,15 @@ Flathead-CQE is the constraint and quotient evaluator of a folding-scheme proof 
 
 ![Routed layout of cqe_fast](doc/layout.png)
 
-The routed layout of `cqe_fast` in the recorded run, drawn by `make flow-picture-final CQE_GRADE=fast` from the routed DEF: the sixteen witness banks in facing pairs along the north edge with their 8 um channels, the eight lane SRAMs in the middle band, the table SRAM at the east edge, and the signal wires on M4 (green, horizontal) and M5 (red, vertical). Both links leave on the south edge. The layout of `cqe` has the same floorplan.
+The routed layout of `cqe_fast` with the mended RTL (commit 9915410, run 020), drawn by `make flow-picture-final CQE_GRADE=fast` from the routed DEF: the sixteen witness banks in facing pairs along the north edge with their 8 um channels, the eight lane SRAMs in the middle band, the table SRAM at the east edge, and the signal wires on M4 (green, horizontal) and M5 (red, vertical). Both links leave on the south edge. The layout of `cqe` has the same floorplan.
 
 ![Routed layout of cqe_compact](doc/layout_compact.png)
 
-The routed layout of `cqe_compact`, drawn by `make flow-picture-final CQE_AREA=compact` from the routed DEF of the closed layout (commit 73a6a16, run 018): the same tiers in the smaller core, with a lower lane band and a taller south band.
+The routed layout of `cqe_compact`, drawn by `make flow-picture-final CQE_AREA=compact` from the routed DEF of its layout with the mended RTL (commit c3f714f, run 020): the same tiers in the smaller core, with a lower lane band and a taller south band.
 
 ## Status
+
+**The mend of the inbound credit and of the rate on rows of 8 is on main, and is not yet a release.** Every level is built from the mended RTL (commit 75b0869): an inbound credit returns only when the decoder consumes its beat, `core_rst_n` alone keeps every beat whose credit has not returned, to be parsed after the reset, and each lane has five accumulator banks. Rows of 8 nonzeros on uniformly random columns, with the whole witness loaded before each of three passes, now run at 0.8266 nonzeros per lane per cycle at 0.952 ns (0.7945 before) and 0.8230 at 0.833 ns in the bench (0.7916 before), and the testbench checks both faults. Every level was laid out again: `cqe`, `cqe_fast` and `cqe_compact` from synthesis, the ECO levels by the ECO stage on the new layouts of `cqe` and `cqe_fast` (run 020). No script or patch of an earlier ECO became unneeded: ECO 1's stage and patch set build the ECO levels on the new layouts. `make signoff --record` from a clean checkout of commit c3f714f with an empty `build/` gave SIGNOFF PASS for `cqe` (29 checks passed, faults 10 of 10, goals 3 of 3; its lock check had nothing to compare in that checkout, and `signoff lock` passes in the project). It went on in the same build for `cqe_compact`, which gave SIGNOFF PASS with 30 checks passed, faults 11 of 11 and goals 2 of 2 (die 39,023 um2, rows of 8 at 0.8266). The whole run of `cqe_eco1` started after it and had not ended at this landing; its own checks passed. `cqe_fast`'s floorplan check failed in that run (68.0% at placement against its band of 66% +/- 2), so the speed grade now places as `cqe_compact` does (commit 4a641ca, 67.5%). `cqe_fast` and `cqe_fast_eco1` are laid out and pass their floorplan checks, and `cqe_fast` passed the sign-off's slack and electrical checks, but neither has had a whole sign-off run with the mended RTL, so the mend is not signed off for them. No release run has been made on the mended RTL. Release 1.3 (commit c9f44e4) stays the last release, and it and every earlier release carry both faults.
 
 **Release 1.3 is commit c9f44e4**, with the level `cqe_compact`, signed off in the recorded run and in its release run on c9f44e4. Commit c9f44e4 adds to the recorded commit 2942847 only the records, documents, tools notes and the layout picture, none of which the layout reads. It is the function of `cqe_eco1` (the released RTL with ECO 1's patch set) laid out afresh in a die of 220.32 x 177.12 um, 39,023 um2 against the goal of at most 39,100 um2 and 5.2% below release 1.1's 41,150.6 um2, at 70.0% utilization at placement (its own band of 70% +/- 2) with every region of the placed rows under 76% (south band 75.0%). The first routed layout of its settings met setup at SS by +39.9 ps and hold at FF by +10.7 ps with no router violation (run 018, commit 73a6a16). The recorded run (`make signoff --record` of all five levels from a clean checkout of 2942847 with an empty `build/`, one command with no step by hand, 05:58 to 10:25, run 019) gave SIGNOFF PASS for `cqe_compact`, 30 checks passed, faults 11 of 11, goals 2 of 2 (die 39,023.1 um2, 0.8426 nonzeros per lane per cycle), nothing pending, with setup +58.7 ps at SS, hold +7.9 ps at FF, 0.97% of static drop and 175.9 mW, and SIGNOFF PASS again for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1` with every figure of release 1.2 unchanged in `runs/signoff.csv`. Its release run (`signoff run --release` on c9f44e4 in the recorded build, run 019) gave SIGNOFF PASS, 31 checks passed, faults 11 of 11, goals 2 of 2 and record 17 of 17, every figure equal to the recorded run's, nothing open. The release runs of `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1` on c9f44e4 passed too, each with the record check equal to the recorded run's figures (run 019), so every level of release 1.3 is signed off at release on its commit. Cell area was recovered by 1.5% at placement (global placement without its timing-driven buffering), not the 3% that the plan counted on: synthesis already builds the smallest cells and gave nothing back at any setting, and the final layout is 0.3% larger than the trial's (run 018). `make handoff CQE_AREA=compact` builds its hand-off set, and doc/integration.rst says what changes for the chip top.
 
@@ -18,75 +20,76 @@ The routed layout of `cqe_compact`, drawn by `make flow-picture-final CQE_AREA=c
 
 **Release 1.1 is commit 9a16f35**, with both levels. The recorded run (`make signoff --record` from a clean checkout of 4757a01 with an empty `build/`, run 012) gave SIGNOFF PASS for `cqe` and for `cqe_fast`, with every own check passing and nothing pending, and the release runs on 9a16f35 (`signoff run --release` on each configuration, run 014) gave SIGNOFF PASS for both levels, 31 checks passed each, with nothing open. Release 1.0 (commit a0ac153) is `cqe` at 1.05 GHz as first signed off. `make handoff` and `make handoff CQE_GRADE=fast` build each level's hand-off set, and doc/integration.rst tells the chip top how to use them.
 
-Closed for both levels: every target of the specification below, the outline goal of each level's locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. `cqe_fast` drops into release 1.0's outline: its die, LEF abstract and pin order equal release 1.0's byte for byte, and the floorplan check holds every pin to them. The grade needed no RTL change: the layout of release 1.0's RTL at 0.833 ns met setup, and its only misses were hold at FF at one lane's SRAM write-data pins, which the new clock tree cleared (runs 010 and 011). Nothing stands in `signoff/pending`.
+Closed for both levels in releases 1.1 to 1.3: every target of the specification below, the outline goal of each level's locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. `cqe_fast` drops into release 1.0's outline: its die, LEF abstract and pin order equal release 1.0's byte for byte, and the floorplan check holds every pin to them. The grade needed no RTL change: the layout of release 1.0's RTL at 0.833 ns met setup, and its only misses were hold at FF at one lane's SRAM write-data pins, which the new clock tree cleared (runs 010 and 011). Nothing stands in `tb/pending`, the project's list of open sign-off items.
 
 CI runs all five configurations: a dry run of `.ci/run` on a clean clone of 6b68a35 with an empty HOME passed 28 of 28 steps in 25.3 minutes (run 019), and CI's own run on the landing of 18f7b5f passed in 1,619 s (27.0 minutes); four configurations took 15.2 minutes in run 017.
 
 Since release 1.0, for both levels: the standalone SDC is written for each mode and corner and checked at each corner, the constraints are read again once the lockup latch exists, the gather's assertion waits while a reset port is asserted (the four-state `both_resets` runs from random starts 3, 4 and 5 pass), the table SRAM's model holds every enabled cycle to the schedule, and the clock tree uses LVT buffers with each SRAM's clock brought to the registers' mean.
 
 Open or weak, and written down:
-- The cell area of `cqe_compact` was recovered by 1.5% at placement, against the 3% that the plan counted on, and its final layout is 0.3% larger than that of its first trial. Synthesis gave nothing back at any setting that was tried, since it already builds the smallest cell of each function, and no layout lever but global placement without timing-driven buffering gained without a cost (run 018).
-- `cqe_compact` is denser where it counts: the south band stands at 75.0% at placement (the floorplan check fails above 76%) and at 78.2% in the final layout. At the mouth of the witness channel between banks 6 and 7 the global route overflows M2 (200%) and M4 (117%) in 5 gcells each, against 2 and 1 gcells at one mouth in `cqe`; each had free tracks beside it, and the router ended with no violation. Later ECOs on this level have less room than on the released ones.
-- Hold at FF in `cqe_compact` is +7.9 ps at sign-off, 2.8 ps below the flow's own figure.
-- The release run of `cqe_fast` on release 1.2's commit was not run: the release runs of the two ECO levels and of `cqe` took 49, 54 and 51 minutes, and it was stopped as it began, for lack of time (run 017). Its release runs on release 1.1's commit (run 014) and on release 1.3's commit c9f44e4 (run 019) passed, with the same figures.
+- The mended RTL is not released, and `cqe_fast` and `cqe_fast_eco1` have had no whole sign-off run with it: the recorded run found `cqe_fast` over its utilization band, and the speed grade's new placement settings came after it (run 020). Their layouts pass the floorplan check, and `cqe_fast` passed a sign-off run limited to slack and electrical. Release 1.3 (c9f44e4) and every earlier release carry both faults that the mend removes.
+- The recorded run of `cqe` had no lock beside its checkout, so its lock check was not applicable; `signoff lock` in the project passes, and the later runs of run 020 compared the lock.
+- A lane's bank tag has three bits for five banks, and the RTL reads the banks' flags and sums at the tag, so the unused codes read as x. The equivalence proofs of synthesis and layout take an x of the RTL as a don't-care, which their pass line names; with x free they gave no answer.
+- The bench's waiting-header rounds allow a credit of the waiting beats up to four fabric cycles before the result beat, a window of its own that the documents do not give. On the mended RTL none came before the result.
+- `cqe_compact` is denser where it counts: the south band stands at 75.3% at placement (the floorplan check fails above 76%) and at 78.6% in the final layout. At the channel mouths the global route overflows M2 (120%) and M4 (117%) in one gcell each between banks 6 and 7 and M4 in one gcell between banks 8 and 9, and M6 (117%) in two gcells over bank 8, and the router ends with no violation (run 020). Later ECOs on this level have less room than on the released ones.
+- The cell area of `cqe_compact` was recovered by 1.5% at placement, against the 3% that the plan counted on, and its final layout of run 018 was 0.3% larger than that of its first trial. Synthesis gave nothing back at any setting that was tried, since it already builds the smallest cell of each function, and no layout lever but global placement without timing-driven buffering gained without a cost (run 018). The speed grade now places the same way.
+- Rows of 8 reach 0.8266 nonzeros per lane per cycle in `cqe` (run 020) and 0.8230 at 0.833 ns in the bench, 3% and 2.9% above the target. Rows of 3 reach 0.32, because the combine unit takes one row every two cycles at four lanes. The target holds for rows of 8 or more.
+- In `cqe_fast` the inbound link binds the rate at 1.2 GHz, so a pass reaches 0.8 nonzeros per lane per cycle only with at least 6.74 nonzeros for each witness element sent (2.9 for `cqe`). Its setup margin is the thinnest: +22.6 ps at SS in the limited sign-off run (run 020).
+- The release run of `cqe_fast` on release 1.2's commit was not run (run 017). Its release runs on release 1.1's commit (run 014) and on release 1.3's commit (run 019) passed.
 - The ECO's netlist edit matches nets by simulation signatures, which can take a released net for a patched one in a state that the patterns never make. It did so once (run 015), and the register-by-register proof against the patched synthesis caught it. That proof holds `scan_en` at 0 and cuts the lockup latch with its output tied low, and the synthesized netlist is proven equal to the patched RTL in a second step.
 - The floorplan check of an ECO level judges its final layout, so it takes off the cells that the released flow added after placement and holds each scan enable net to 64 loads or to its released load.
-- The locked release bench fails on the ECO's RTL in all twelve runs, as the change requires: of 222 misses, 150 are the added DISCARD_RESET beats, 70 are at word 3 of status beats and 2 follow from the added beat taking one of the four outbound credits (`link_reset`, `held_results`). No result beat differs.
+- The release bench without ECO 1's bench patch fails on the ECO's RTL, as the change requires (222 misses in all twelve runs with release 1.3's bench: 150 are the added DISCARD_RESET beats, 70 are at word 3 of status beats and 2 follow from the added beat taking one of the four outbound credits). The mended bench has not been run that way.
 - The wrap of N at 2^16 is run by `make bench CQE_ECO=eco1` (`point_wrap`) and the model's tests, not by the sign-off's bench, which reaches N = 300.
-- The SRAM macros have typical timing views and no layout, so SRAM paths, power and IR drop are estimates, and DRC and LVS take the macros as their LEF pins. The sign-off DRC runs on 88 of the die's 437 windows.
-- One mutant survives in both levels: an inverted clock at one accumulator bank's clock gate moves that bank's updates half a cycle early. Every register that samples it does so at a later rising edge, where the value is the same, so no port shows it in a simulation without delays. `make gate-edge`, a bench check bound to every clock gate, sees it, and the sign-off bench cannot, because it may not reach inside the design.
-- `cqe_fast` has the thinner margins: setup +23.5 ps at SS and hold +6.5 ps at FF. Its inbound link binds the rate at 1.2 GHz, so a pass reaches 0.8 nonzeros per lane per cycle only with at least 6.74 nonzeros for each witness element sent (2.9 for `cqe`); the workload uses 97.6% of the link.
+- The SRAM macros have typical timing views and no layout, so SRAM paths, power and IR drop are estimates, and DRC and LVS take the macros as their LEF pins. The sign-off DRC runs on a sample of the die's windows.
+- One mutant survives in every level: an inverted clock at one accumulator bank's clock gate moves that bank's updates half a cycle early. Every register that samples it does so at a later rising edge, where the value is the same, so no port shows it in a simulation without delays. `make gate-edge`, a bench check bound to every clock gate, sees it, and the sign-off bench cannot, because it may not reach inside the design.
 - The table model's check accepts a pass cut inside a row's two reads as a reset when a write or a new pass start follows after 16 idle cycles, so a design that drops only a pass's last read would show only as a wrong result.
-- Rows of 3 nonzeros reach 0.32 nonzeros per lane per cycle, because the combine unit takes one row every two cycles at four lanes. The target holds for rows of 8 or more.
 - The bench and the reference model were both written from the interface, so a shared misreading would not show. The four-state check covers both resets at their minimum length only.
 - The standalone SDC files are exact only at their own corner, and a chip-top session that times several corners against one SDC cannot use them.
+- The specification's section on `cqe_compact` compares its layout with `cqe_eco1`'s in the figures of runs 018 and 019, made before the mend.
+- CI was not run as a dry run on the mended RTL. The model's tests and cases, the ECO model's cases, the synthesis and layout proofs of `cqe` and the layout checks of every level ran in builds of the same files.
+- The testbench's Verilator build takes about 15 minutes, since every test is compiled into one function.
 
 ## Targets and results
 
-Figures come from the run and commit named in each cell. The records are in `runs/`, and `runs/signoff.csv` holds the recorded figures of all five levels (run 019).
+Figures come from the run and commit named in each cell, for the mended RTL. The records are in `runs/`, and `runs/signoff.csv` holds the recorded figures of `cqe` and `cqe_compact` from run 020 and of the other levels from run 019.
 
 | Target | Specification | `cqe` | `cqe_fast` | `cqe_compact` |
 |---|---|---|---|---|
-| Core clock | 1.05 GHz (0.952 ns) for `cqe` and `cqe_compact`, 1.2 GHz (0.833 ns) for `cqe_fast`, at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +41.0 ps (run 012, 4757a01) | setup slack +23.5 ps (run 012, 4757a01) | setup slack +58.7 ps (run 019, 2942847) |
-| Fabric clock | 1.1 GHz (0.909 ns), asynchronous | met, inside the same slack figure (run 012) | met, inside the same slack figure (run 012) | met, inside the same slack figure (run 019) |
-| Crossings | bounded by 0.909 ns (`cqe`) or 0.833 ns (`cqe_fast`) | met (run 012) | met, worst bound +38 ps on the reset input (runs 010, 012) | met (run 019) |
-| Hold | 10 ps uncertainty, every corner and mode | +9.2 ps at FF (run 012) | +6.5 ps at FF (run 012) | +7.9 ps at FF (run 019) |
-| Scan shift | 100 MHz | setup +481 ps, hold +9.2 ps (run 012) | setup +430 ps, hold +6.5 ps (run 012) | setup +501 ps, hold +7.9 ps (run 019) |
-| Link budgets | 400 ps in, 450 ps out, from the mean clock arrival | met, port skew 13.7 ps (run 012) | met, port skew 25.2 ps (run 012) | met, port skew 13.1 ps (run 019) |
-| Threshold flavours | no SLVT in any netlist or the routed database | 0 SLVT in the synthesized netlist, the final netlist and the routed DEF; 15.2% LVT (hand-off Vt-mix reports, run 012) | 0 SLVT in all three; 24.4% LVT (hand-off Vt-mix reports, run 012) | 0 SLVT in the synthesized netlist, the final netlist and the routed DEF; 20.3% LVT (run 018) |
-| Outline | rectangle 1.25 wide to 1 high, 66% utilization; `cqe_fast` in release 1.0's outline; `cqe_compact` a die of at most 39,100 um2 at its own band | die 226.80 x 181.44 um (41,150.6 um2), 66.9% at placement (floorplan check and sign-off, run 012) | the same die (goal 41,100 to 41,200 um2), 67.2% at placement (run 012) | die 220.32 x 177.12 um (39,023.1 um2, goal at most 39,100 um2), 70.0% at placement against its own band of 70% +/- 2, every region under 76% (floorplan check and sign-off, run 019) |
-| Pins | both links on the south edge; `cqe_fast` in release 1.0's pin order; `cqe_compact` in release 1.1's order | every pin on M5 on the south edge (floorplan check, run 012) | the same pins, LEF and pin order as release 1.0, byte for byte (floorplan check, run 012) | release 1.1's order and layer, every pin on M5 on the south edge at the places of its own abstract (floorplan check, run 019) |
-| Layers | signals M1 to M7, M8 and M9 supply only | met (sign-off routing check, run 012) | met (run 012) | met (run 019) |
-| Static IR drop | at most 3% per rail | 0.91% (6.4 mV), an estimate (run 012) | 0.98% (6.9 mV), an estimate (run 012) | 0.97% (6.8 mV), an estimate (run 019) |
-| Throughput | at least 0.8 nonzeros per lane per cycle | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 012) | 0.8387 (rows of 12), 97.6% of the link; 0.3203 with rows of 3 (run 012) | 0.8426 (rows of 12); 0.3232 with rows of 3 (run 019) |
-| Size | about 85,000 instances, 25 SRAM macros | 82,107 placed cells without fill and taps, 25 macros; 74,950 synthesized (run 012) | 83,973 placed cells, 25 macros; 76,805 synthesized (run 012) | 81,266 placed cells without fill and taps, 25 macros; 73,383 synthesized (run 019) |
-| Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,345 to 1,346 flops (0.999), shifted end to end (scan-shift check, run 012) | the same (run 012) | 16 chains of 1,347 to 1,348 flops (0.999) with ECO 1's flops among them, shifted end to end (scan-shift check, run 019) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with releases 1.2 (run 017, 738bc14) and 1.3 (run 019, 2942847), 30 checks passed; at release 1.3, 31 checks passed, record 17 of 17 (run 019, c9f44e4) | SIGNOFF PASS recorded (run 012, 4757a01) and at release, 31 checks passed, faults 10 of 10, nothing open (run 014, 9a16f35); recorded again with releases 1.2 (run 017, 738bc14) and 1.3 (run 019, 2942847), 30 checks passed; at release 1.3, 31 checks passed, record 17 of 17 (run 019, c9f44e4) | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, nothing pending (run 019, 2942847), and at release, 31 checks passed, record 17 of 17, nothing open (run 019, c9f44e4) |
-| Power | none given | 175.6 mW at TT on the workload (run 012) | 191.4 mW at TT on the workload (run 012) | 175.9 mW at TT on the workload (run 019) |
+| Core clock | 1.05 GHz (0.952 ns) for `cqe` and `cqe_compact`, 1.2 GHz (0.833 ns) for `cqe_fast`, at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +49.2 ps (sign-off, run 020, c3f714f) | setup slack +22.6 ps in a sign-off run limited to slack and electrical (run 020, 9915410); no whole sign-off | setup slack +70.1 ps (sign-off, run 020, c3f714f) |
+| Fabric clock | 1.1 GHz (0.909 ns), asynchronous | met, inside the same slack figure (run 020) | met in the limited run (run 020) | met, inside the same slack figure (run 020) |
+| Crossings | bounded by 0.909 ns (`cqe`) or 0.833 ns (`cqe_fast`) | met (run 020) | not signed off | met (run 020) |
+| Hold | 10 ps uncertainty, every corner and mode | +10.4 ps at FF (run 020) | +9.8 ps at FF in the same limited run (run 020) | +10.1 ps at FF (run 020) |
+| Scan shift | 100 MHz | setup +448 ps, hold +10.4 ps at FF (run 020) | not signed off | setup +491 ps, hold +10.1 ps at FF (run 020) |
+| Link budgets | 400 ps in, 450 ps out, from the mean clock arrival | met, port skew at most 10.6 ps (run 020) | met in the slack check (run 020) | met, port skew at most 11.5 ps (run 020) |
+| Threshold flavours | no SLVT in any netlist or the routed database | 0 SLVT; 16.0% LVT (hand-off Vt mix, run 020) | 0 SLVT; 35.6% LVT (run 020) | 0 SLVT; 35.4% LVT (run 020) |
+| Outline | rectangle 1.25 wide to 1 high, 66% utilization; `cqe_fast` in release 1.0's outline; `cqe_compact` a die of at most 39,100 um2 at its own band | die 226.80 x 181.44 um (41,150.6 um2), 67.6% at placement (floorplan check, run 020) | the same die, 67.5% at placement (floorplan check, run 020) | die 220.32 x 177.12 um (39,023.1 um2), 70.9% at placement against its band of 70% +/- 2, every region under 76% (south band 75.3%, run 020) |
+| Pins | both links on the south edge; `cqe_fast` in release 1.0's pin order; `cqe_compact` in release 1.1's order | every pin on M5 on the south edge, LEF and pin order as committed (floorplan check, run 020) | LEF and pin order as release 1.0's, byte for byte (run 020) | release 1.1's order and layer at the places of its own abstract (run 020) |
+| Layers | signals M1 to M7, M8 and M9 supply only | met (sign-off routing check, run 020) | met (floorplan check, run 020) | met (run 020) |
+| Static IR drop | at most 3% per rail | 0.91% (6.4 mV), an estimate (run 020) | not run | 0.98% (6.8 mV), an estimate (run 020) |
+| Throughput | at least 0.8 nonzeros per lane per cycle | 0.8266 on rows of 8, 0.8609 on rows of 12, 0.3232 on rows of 3 (run 020) | 0.8230 on rows of 8 and 0.8567 on rows of 12 in the bench; not signed off | 0.8266 on rows of 8, 0.8609 on rows of 12, 0.3232 on rows of 3 (run 020) |
+| Size | about 85,000 instances, 25 SRAM macros | 82,450 placed cells without fill and taps, 25 macros; 74,746 synthesized (run 020) | not signed off | 82,262 placed cells without fill and taps, 25 macros; 74,490 synthesized (run 020) |
+| Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,388 to 1,389 flops, shifted end to end (scan-shift check, run 020) | 16 chains of 1,388 to 1,389 flops (floorplan check, run 020) | 16 chains of 1,390 to 1,391 flops with ECO 1's flops among them, shifted end to end (scan-shift check, run 020) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded, 29 checks passed, faults 10 of 10, goals 3 of 3 (run 020, c3f714f); no release run | no whole sign-off of the mended RTL; release 1.3's level signed off at release (run 019, c9f44e4) | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, goals 2 of 2 (die 39,023 um2, 0.8266) (run 020, c3f714f); no release run |
+| Power | none given | 176.7 mW at TT on the workload (run 020) | not run | 177.4 mW at TT on the workload (run 020) |
 
 The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of each sign-off configuration is a ceiling at twice that size, not the target.
 
 The power figure is the sign-off's total on the workload at TT. The sign-off adds the requirements' stated macro power (2.0 mW for each 256x32 macro and 3.0 mW for each 256x64 and 128x64 macro, 59.0 mW for the 25) to each macro's own Liberty power at the workload's activity, and reports the sum as the macros' power. Of `cqe`'s 175.6 mW, 42.2 mW are in the standard cells, 74.4 mW in the macros by their Liberty views, and 59.0 mW the stated figure; `cqe_fast` has 47.9 mW, 84.5 mW and 59.0 mW of its 191.4 mW. Release 1.0's 176.8 mW split the same way into 43.4, 74.4 and 59.0 mW.
 
-The RTL is frozen at commit eb1efa8 and shared by both levels. The one later RTL change gates the gather's latency assertion while a reset port is asserted, and leaves the synthesized netlist byte for byte the same.
+The RTL is shared by every level, and last changed at commit 75b0869: the inbound credit on consumption and five accumulator banks a lane.
 
 ### ECO levels
 
-Figures of the recorded run of all four levels (run 017, commit 738bc14), which equal those of run 016 (commit 682ff4d). Every other target of the specification is met as for the released level, with the same outline, pins and pin order.
+Figures of the mended RTL (run 020). The ECO levels keep the outline, pins and pin order of their released levels.
 
 | Target | `cqe_eco1` | `cqe_fast_eco1` |
 |---|---|---|
-| Core clock, setup slack at SS | +35.3 ps at 0.952 ns (released +41.0) | +23.5 ps at 0.833 ns (released +23.5) |
-| Hold at FF, every mode | +9.2 ps (released +9.2) | +6.7 ps (released +6.5) |
-| Frozen layout: cells added, removed, resized, moved; nets rerouted | 338, 101, 0, 0; 729 (goals 450, 150, 0, 0; 1,000) | 321, 98, 0, 0; 703 (goals 450, 150, 0, 0; 1,000) |
+| Core clock, setup slack at SS | +36.9 ps at 0.952 ns in the ECO stage's extraction (run 020, c3f714f); the whole sign-off run had not ended at this landing | +9.8 ps at 0.833 ns in the ECO stage's extraction (run 020); no whole sign-off |
+| Hold at FF, every mode | +11.0 ps in the ECO stage's extraction (run 020) | +10.3 ps in the ECO stage's extraction (run 020) |
+| Frozen layout: cells added, removed, resized, moved; nets rerouted | 98 gates removed and 41 flops added by the edit (frozen table of run 020); the whole run's frozen check had not ended at this landing | 92 gates removed and 41 flops added by the edit; not judged by the sign-off |
 | LEF abstract and pin order | equal to release 1.1's byte for byte | equal to release 1.1's byte for byte |
-| Utilization | 67.0% in the placed layout's terms (floorplan check, run 017) | 67.3% (run 017) |
-| Scan | chain 12 of 1,386 flops, the other 15 unchanged (0.970) | chain 10 of 1,386 flops (0.970) |
-| Static IR drop | 0.91%, an estimate | 0.98%, an estimate |
-| Throughput | 0.8426 (rows of 12) | 0.8387 (rows of 12) |
-| Size | 82,344 placed cells without fill and taps | 84,196 placed cells without fill and taps |
-| Power | 175.7 mW at TT on the workload | 191.5 mW at TT on the workload |
-| Sign-off | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14), and at release, 32 checks passed, nothing open (run 017, 8e9b442); recorded again with release 1.3, 31 checks passed (run 019, 2942847), and at release 1.3, 32 checks passed, record 17 of 17 (run 019, c9f44e4) | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, nothing pending (run 017, 738bc14), and at release, 32 checks passed, nothing open (run 017, 8e9b442); recorded again with release 1.3, 31 checks passed (run 019, 2942847), and at release 1.3, 32 checks passed, record 17 of 17 (run 019, c9f44e4) |
+| Scan | 41 new flops in one chain between core_clk flops (new-flop check, run 020) | the same (run 020) |
+| Sign-off | the whole sign-off of the mended RTL started at 04:36 in run 020 and had not ended at this landing; its own checks (floorplan, routed layout, scan shift, four-state, gated clocks, new flops, frozen table) passed; release 1.3's level signed off at release (run 019, c9f44e4) | no whole sign-off of the mended RTL; release 1.3's level signed off at release (run 019, c9f44e4) |
 
 ## Build and test
 
