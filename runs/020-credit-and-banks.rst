@@ -122,7 +122,7 @@ Equivalence
 Recorded run
 ------------
 
-``make signoff SIGNOFF_ARGS="-j 12 --record"`` from a clean clone of commit c3f714f with ``build/`` a link to an empty folder, started at 01:42:54. ``cqe``'s whole run gave SIGNOFF PASS at 03:07, 29 checks passed, faults 10 of 10, goals 3 of 3 (rows of 8 at 0.8266 against at least 0.8), mutants 29 of 30 with the known survivor, and every own check passed (hand-off set with its six standalone SDC sessions, floorplan, routed layout in both modes, scan shift, four-state, gated clocks). Its lock check had nothing to compare, since that checkout had no ``../shared/lock`` beside it; ``signoff lock`` in the project passes with 0 of 17 locked files missing or changed. The run was stopped after ``cqe`` because ``cqe_fast``'s floorplan check had failed (above), and ``make signoff SIGNOFF_LEVELS="cqe_compact cqe_eco1" SIGNOFF_ARGS="-j 12 --record"`` went on in the same build at 03:09:04, with the lock beside it.
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` from a clean clone of commit c3f714f with ``build/`` a link to an empty folder, started at 01:42:54. ``cqe``'s whole run gave SIGNOFF PASS at 03:07, 29 checks passed, faults 10 of 10, goals 3 of 3 (rows of 8 at 0.8266 against at least 0.8), mutants 29 of 30 with the known survivor, and every own check passed (hand-off set with its six standalone SDC sessions, floorplan, routed layout in both modes, scan shift, four-state, gated clocks). Its lock check had nothing to compare, since that checkout had no copy of the locked files beside it; ``signoff lock`` in the project passes with 0 of 17 locked files missing or changed. The run was stopped after ``cqe`` because ``cqe_fast``'s floorplan check had failed (above), and ``make signoff SIGNOFF_LEVELS="cqe_compact cqe_eco1" SIGNOFF_ARGS="-j 12 --record"`` went on in the same build at 03:09:04, with the lock beside it.
 
 ::
 
