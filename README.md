@@ -120,13 +120,13 @@ The project needs the installed EDA tools listed with their versions in `tools/R
 | Path | Content |
 |---|---|
 | `rtl/` | the RTL, one module per file, with wrappers for the SRAMs, clock gates and synchronizers |
-| `tb/` | the self-checking testbench, the scan-shift bench and the four-state bench |
+| `tb/` | the self-checking testbench, the scan-shift bench and the four-state bench, and `tb/pending`, the list of open sign-off items |
 | `model/` | the reference model, its tests and the generator of `tests/cases/` |
 | `constraints/` | SDC for the functional and scan shift modes, with the level's core clock from `CQE_GRADE` |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and view scripts |
 | `tools/` | tool-specific scripts and make includes |
 | `scripts/` | own checks: threshold mix, floorplan and scan targets, hand-off constraints, CI steps, layout picture |
-| `signoff/` | sign-off configurations of the five levels, the ECO levels' frozen tables, locked limits and the pending list |
+| `signoff/` | sign-off configurations of the five levels, the ECO levels' frozen tables and the locked limits, among them those of `cqe_low_power`, a level that is not built |
 | `designs/` | the design files of `cqe_fast`, the ECO levels and `cqe_compact` (that of `cqe` is `design.json`) |
 | `eco/` | the ECO stage (netlist edit, layout stage, checks of the new flops, frozen table) and the patch set of ECO 1 in `eco/eco1/` (RTL, model, testbench, known-answer cases) |
 | `views/` | the committed hand-off views of each level (LEF abstract, pin order, Liberty at SS, TT and FF), written by `make views`; the ECO levels keep their Liberty views there, and their abstract and pin order are release 1.1's, while `cqe_compact` has all five of its own |
