@@ -188,10 +188,10 @@ Recorded run
      - 0.97%, 175.9 mW
      - 0.98%, 177.4 mW
 
-``cqe_eco1``'s own checks passed (floorplan, routed layout, scan shift, four-state, gated clocks, the new flops' check, and a frozen table equal to the committed one: 98 removed gates, 41 new flops). Its whole run started at 04:36 and had not ended when these records were written, so it is not signed off here. ``cqe_fast`` and ``cqe_fast_eco1`` had no whole run with the mended RTL; their rows of ``runs/signoff.csv`` are still those of run 019, and ``cqe_eco1``'s too.
+``cqe_eco1``'s own checks passed (floorplan, routed layout, scan shift, four-state, gated clocks, the new flops' check, and a frozen table equal to the committed one: 98 removed gates, 41 new flops). Its whole run started at 04:36 and had passed frozen (11 of 11), equiv and lvs when these records were written, and had not ended, so it is not signed off here. ``cqe_fast`` and ``cqe_fast_eco1`` had no whole run with the mended RTL; their rows of ``runs/signoff.csv`` are still those of run 019, and ``cqe_eco1``'s too.
 
 Not run
 -------
 
-- A dry run of ``.ci/run`` on the mended RTL. The model's tests and cases, the ECO model's cases, ``make equiv`` and ``make equiv-layout`` of ``cqe``, and each level's own layout checks ran in builds of the same files.
+- A dry run of ``.ci/run`` on the mended RTL. The model's tests and cases and the ECO model's cases passed, and so did the steps of CI's ``cqe_fast`` pipeline that the speed grade's new settings touch, run in a clean clone of 892ac8e with CI's four layout threads: ``make synth vtmix equiv`` (proof exit 0) and ``make flow-ci`` (floorplan check at 67.5% with 14,983 um2 of cells, as with eight threads; routed layout check in both modes; early sign-off; proof of the routed netlist, exit 0).
 - Release runs of any level on the mended RTL.

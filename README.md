@@ -46,7 +46,7 @@ Open or weak, and written down:
 - The bench and the reference model were both written from the interface, so a shared misreading would not show. The four-state check covers both resets at their minimum length only.
 - The standalone SDC files are exact only at their own corner, and a chip-top session that times several corners against one SDC cannot use them.
 - The specification's section on `cqe_compact` compares its layout with `cqe_eco1`'s in the figures of runs 018 and 019, made before the mend.
-- CI was not run as a dry run on the mended RTL. The model's tests and cases, the ECO model's cases, the synthesis and layout proofs of `cqe` and the layout checks of every level ran in builds of the same files.
+- CI was not run as a dry run on the mended RTL. The model's tests and cases, the ECO model's cases, and CI's synthesis, proof and layout steps of `cqe_fast` with CI's thread count passed in a clean clone (run 020); the other levels' layout checks ran in the recorded build.
 - The testbench's Verilator build takes about 15 minutes, since every test is compiled into one function.
 
 ## Targets and results
