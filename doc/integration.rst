@@ -80,19 +80,19 @@ Clocks
 
 ``core_clk`` and ``fab_clk`` are asynchronous to each other, and every functional crossing between them is inside the block. ``core_clk`` runs at 0.952 ns in ``cqe`` and at 0.833 ns in ``cqe_fast``, and ``fab_clk`` at 0.909 ns in both. Both trees are rooted at their south pins and built from LVT buffers. The ``fab_clk`` tree covers only the fabric port near the south edge, and the SRAM clock pins hang on the ``core_clk`` register tree, each brought to within about 10 ps of the registers' mean arrival.
 
-The tables give each clock's nominal insertion delay from an ideal edge at its port to every register and SRAM clock pin, in functional mode, without derate, from ``clock_report.txt`` of the recorded build (ps). No clock-path slew limit is set in the constraints. The largest slew on the clock network is 64.0 ps in ``cqe`` and 72.2 ps in ``cqe_fast``, both at SS.
+The tables give each clock's nominal insertion delay from an ideal edge at its port to every register and SRAM clock pin, in functional mode, without derate, from ``clock_report.txt`` of the recorded build of the mended RTL (run 021, ps). No clock-path slew limit is set in the constraints. The largest slew on the clock network is 75.6 ps in ``cqe`` and 61.9 ps in ``cqe_fast``, both at SS.
 
 ``cqe``:
 
 ======  ==========  ======  =====  =====  =====  =====  ==================
 Corner  Clock       Sinks   Min    Mean   Max    Skew   Max clock-pin slew
 ======  ==========  ======  =====  =====  =====  =====  ==================
-SS      core_clk    17,072  235.0  258.7  275.2  40.2   49.4
-SS      fab_clk     4,515   184.7  196.1  203.6  18.9   44.5
-TT      core_clk    17,072  177.6  191.7  203.2  25.6   43.0
-TT      fab_clk     4,515   136.4  143.2  148.7  12.3   33.9
-FF      core_clk    17,072  145.2  154.4  165.1  19.9   39.8
-FF      fab_clk     4,515   109.0  114.0  118.6  9.6    28.9
+SS      core_clk    17,763  222.2  251.8  269.3  47.1   58.5
+SS      fab_clk     4,515   190.9  201.2  211.2  20.3   41.4
+TT      core_clk    17,763  168.2  185.5  200.1  31.9   52.7
+TT      fab_clk     4,515   141.0  147.1  153.1  12.1   31.0
+FF      core_clk    17,763  136.3  148.3  161.6  25.3   49.8
+FF      fab_clk     4,515   111.5  117.1  122.9  11.4   26.2
 ======  ==========  ======  =====  =====  =====  =====  ==================
 
 ``cqe_fast``:
@@ -100,15 +100,15 @@ FF      fab_clk     4,515   109.0  114.0  118.6  9.6    28.9
 ======  ==========  ======  =====  =====  =====  =====  ==================
 Corner  Clock       Sinks   Min    Mean   Max    Skew   Max clock-pin slew
 ======  ==========  ======  =====  =====  =====  =====  ==================
-SS      core_clk    17,072  226.6  248.5  273.7  47.2   49.6
-SS      fab_clk     4,515   189.2  205.9  213.1  23.8   47.1
-TT      core_clk    17,072  170.5  183.3  204.8  34.3   42.8
-TT      fab_clk     4,515   139.0  150.3  156.5  17.5   35.8
-FF      core_clk    17,072  136.7  147.0  166.3  29.6   39.5
-FF      fab_clk     4,515   109.6  119.3  125.1  15.5   30.6
+SS      core_clk    17,763  235.4  267.3  281.9  46.5   49.5
+SS      fab_clk     4,515   175.0  187.9  195.2  20.2   35.5
+TT      core_clk    17,763  177.3  196.4  208.5  31.2   42.7
+TT      fab_clk     4,515   129.7  137.2  143.1  13.4   26.4
+FF      core_clk    17,763  145.0  156.5  167.4  22.4   39.4
+FF      fab_clk     4,515   103.6  109.1  114.3  10.7   22.1
 ======  ==========  ======  =====  =====  =====  =====  ==================
 
-The link ports are registered on ``fab_clk`` at the pins. Their budgets are 400 ps of input delay and 450 ps of output delay against the fabric clock, with a BUFx2 driver and a 4 fF load, and they count from the arrival of ``fab_clk`` at the block's link registers. The chip top must therefore balance the fabric stop's clock with the block's ``fab_clk`` pin plus the mean insertion delay above: 196.1 ps at SS and 114.0 ps at FF for ``cqe``, 205.9 ps and 119.3 ps for ``cqe_fast``. The stop's registers must meet their half of each budget against that point. The two levels' reference points differ by about 10 ps at SS, so the chip top balances to the level that it places, from that level's hand-off set.
+The link ports are registered on ``fab_clk`` at the pins. Their budgets are 400 ps of input delay and 450 ps of output delay against the fabric clock, with a BUFx2 driver and a 4 fF load, and they count from the arrival of ``fab_clk`` at the block's link registers. The chip top must therefore balance the fabric stop's clock with the block's ``fab_clk`` pin plus the mean insertion delay above: 201.2 ps at SS and 117.1 ps at FF for ``cqe``, 187.9 ps and 109.1 ps for ``cqe_fast``. The stop's registers must meet their half of each budget against that point. The two levels' reference points differ by about 13 ps at SS, so the chip top balances to the level that it places, from that level's hand-off set.
 
 Constraints
 ===========
@@ -131,7 +131,7 @@ Test
 
 In scan shift (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 10 ns (100 MHz), driven by the tester in phase. Each rising edge of ``core_clk`` must come within 2 ns of the same edge of ``fab_clk`` at the block's pins, with a duty cycle of 40% to 60%. The lockup latch allows about 4.6 ns of difference between the two trees, so this leaves a wide margin.
 
-There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,345 or 1,346 flops each. Chains 0 to 2 hold ``fab_clk`` flops, and chains 4 to 15 hold ``core_clk`` flops. Chain 3 starts with ``fab_clk`` flops, passes one lockup latch on ``fab_clk`` (open while that clock is low) and ends with ``core_clk`` flops. ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[2]`` are timed on ``fab_clk``, and the other scan ports on ``core_clk``. The scan ports have 3 ns budgets in shift mode. The synchronizer stages are on no chain. ASAP7's scan flop has an inverting output, so each chain inverts its data once for every flop in it. The latch neither inverts nor adds a cycle. With ``scan_mode`` = 1 the reset ports drive the internal resets directly. In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
+There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,388 or 1,389 flops each in ``cqe`` and ``cqe_fast``. Chains 0 to 2 hold ``fab_clk`` flops, and chains 4 to 15 hold ``core_clk`` flops. Chain 3 starts with ``fab_clk`` flops, passes one lockup latch on ``fab_clk`` (open while that clock is low) and ends with ``core_clk`` flops. ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[2]`` are timed on ``fab_clk``, and the other scan ports on ``core_clk``. The scan ports have 3 ns budgets in shift mode. The synchronizer stages are on no chain. ASAP7's scan flop has an inverting output, so each chain inverts its data once for every flop in it. The latch neither inverts nor adds a cycle. With ``scan_mode`` = 1 the reset ports drive the internal resets directly. In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 
 Release 1.2: functional ECO 1
 ==============================
@@ -143,8 +143,8 @@ Nothing changes at the pins or the outline. The die, the pins, the pin order and
 What changes for the chip top:
 
 - Function. Word 3 of every status beat carries the pass number N, the flag P and the point number k, and DISCARD_RESET is sent after every reset, as the Flathead-CQE interface gives them. Result beats are unchanged. Host software that compared word 3 of a status beat with 0x80000000, or that took a DISCARD_RESET with a count of 0 for an error, must change.
-- Scan. The 41 new flops are one run in one ``core_clk`` chain, which grows from 1,345 to 1,386 flops: chain 12 in ``cqe_eco1`` and chain 10 in ``cqe_fast_eco1``, between the flops that the change list names. Every other chain and the order of every released flop are unchanged. The test patterns of the changed chain must be generated again from the new scan order in ``scan_order.csv``.
-- Timing views. Of the 2,284 arcs of each corner, ``cqe_eco1`` moves 7 at SS by more than 1 ps and none at TT or FF: the minimum period of ``core_clk`` by +20.2 ps, since a new capture path now sets it, the clock-to-output of ``scan_out[10]`` by about 1.2 ps and the minimum pulse width by 1.1 ps. ``cqe_fast_eco1`` moves 9 arcs at SS, 8 at TT and 8 at FF, all on the scan inputs ``scan_in[8]`` and ``scan_in[9]`` (setup up to +4.2 ps, hold down to -3.8 ps at SS), whose first flops sit on leaves that gained new sinks, and the minimum pulse width by 1.0 ps. No functional port's arc moves by 1 ps. The lists are in each set's ``liberty_changes_*.txt`` (recorded run 016).
+- Scan. The 41 new flops are one run in one ``core_clk`` chain, which grows from 1,388 to 1,429 flops: chain 13 in ``cqe_eco1`` and chain 12 in ``cqe_fast_eco1`` (run 021), between the flops that the change list names. Every other chain and the order of every released flop are unchanged. The test patterns of the changed chain must be generated again from the new scan order in ``scan_order.csv``.
+- Timing views. Of the 2,284 arcs of each corner, against its released level's views of the mended RTL, ``cqe_eco1`` moves 10 at SS, 8 at TT and 8 at FF by more than 1 ps: the clock-to-output of ``scan_out[11]`` by up to +5.7 ps at SS, the setup and hold of ``scan_in[10]`` by up to +3.6 and -3.2 ps, and at SS the minimum pulse width of ``core_clk`` by +2.9 ps and the setup of ``scan_in[9]`` by +1.0 ps. ``cqe_fast_eco1`` moves 7 at SS, 3 at TT and 1 at FF: the minimum pulse width of ``core_clk`` by up to +12.9 ps, its minimum period by +1.5 ps, and at SS the clock-to-output of ``scan_out[11]`` by up to +1.5 ps. No functional port's arc moves by 1 ps. The lists are in each set's ``liberty_changes_*.txt`` (recorded run 021).
 - Netlist, DEF, GDS and SPEF are those of the ECO levels. The standalone constraints keep their form, with the port budgets of the ECO layout's clock arrivals.
 
 Release 1.3: cqe_compact
@@ -156,9 +156,9 @@ What changes for the chip top, against ``cqe_eco1``:
 
 - Outline. The die is 220.32 um by 177.12 um (39,023 um2, against 226.80 um by 181.44 um), 1.2439 wide to 1 high, with the core 2.16 um inside on every side. Sixteen copies save 34,040 um2 at the chip top. The LEF abstract is ``views/cqe_compact/cqe.lef``.
 - Pin positions. The 426 pins keep release 1.1's order from west to east and their layer (M5), spread over the narrower south edge by the same rule, each link in its own half and every pin clear of the M5 supply straps. The inbound link spans 19.2 um to 107.1 um (pitch 0.34 um), the clocks and resets 107.7 um to 112.6 um, the outbound link 113.1 um to 201.2 um (pitch 0.68 um), and the scan pins 2.2 um to 17.1 um and 203.1 um to 218.2 um. The positions are in ``views/cqe_compact/pin_order.csv``, and the stop's wiring must follow them.
-- Timing views. Almost every arc moves by more than 1 ps (2,187 of 2,284 at SS), since the block is laid out afresh. The clock trees are longer: the mean insertion delay of ``fab_clk`` is 226.3 ps at SS and 130.8 ps at FF (``cqe``: 196.1 ps and 114.0 ps), and that of ``core_clk`` 266.6 ps and 156.9 ps (258.7 ps and 154.4 ps). The link budgets count from the mean ``fab_clk`` arrival at the link registers, so the chip top balances the fabric stop's clock to the block's ``fab_clk`` pin plus 226.3 ps at SS and 130.8 ps at FF. These are from the clock report of the level's hand-off set at commit 73a6a16.
-- Scan. The 16 chains are rebuilt from the level's own placement, 1,347 or 1,348 flops each, with ECO 1's 41 registers among the ``core_clk`` flops. Chains 0 to 2 hold ``fab_clk`` flops and chain 3 passes the lockup latch, as in ``cqe``. Test patterns are generated from the level's own ``scan_order.csv``.
-- Static drop. The level's own drop is 0.97% (6.8 mV) on the worst rail in the recorded run of release 1.3 (run 019), against 0.91% for ``cqe_eco1``, so the chip top's grid and bumps may drop about 2.0% of the supply at the block's M9 straps. The figure is an estimate, because the SRAM power is the stated one.
+- Timing views. Almost every arc moves by more than 1 ps (2,262 of 2,284 at SS against ``cqe_eco1``), since the block is laid out afresh. The clock trees are longer: the mean insertion delay of ``fab_clk`` is 214.1 ps at SS and 126.5 ps at FF (``cqe``: 201.2 ps and 117.1 ps), and that of ``core_clk`` 253.4 ps and 150.7 ps (251.8 ps and 148.3 ps). The link budgets count from the mean ``fab_clk`` arrival at the link registers, so the chip top balances the fabric stop's clock to the block's ``fab_clk`` pin plus 214.1 ps at SS and 126.5 ps at FF. These are from the clock reports of the hand-off sets of the mended RTL (run 021, commit 92a437c).
+- Scan. The 16 chains are rebuilt from the level's own placement, 1,390 or 1,391 flops each, with ECO 1's 41 registers among the ``core_clk`` flops. Chains 0 to 2 hold ``fab_clk`` flops and chain 3 passes the lockup latch, as in ``cqe``. Test patterns are generated from the level's own ``scan_order.csv``.
+- Static drop. The level's own drop is 0.98% (6.8 mV) on the worst rail in the recorded run of the mended RTL (run 021), against 0.91% for ``cqe_eco1``, so the chip top's grid and bumps may drop about 2.0% of the supply at the block's M9 straps. The figure is an estimate, because the SRAM power is the stated one.
 - Netlist, DEF, GDS and SPEF are the level's own.
 
 What does not change: the function and the interface (those of ``cqe_eco1``), the pin order and layer, the port budgets, the modes, the clocks and their periods, the supplies and the grid on M8 and M9 with its strap pitch, and the routing layers.
@@ -168,7 +168,7 @@ Known limits
 
 - The SRAM macros have typical timing views only and no layout. Every timing figure on a path that touches an SRAM, and the SRAM power in the drop analysis, is an estimate. The GDS holds the macros as abstracts, and DRC and LVS take them as their LEF pins.
 - The sign-off DRC runs on a sample of the die's windows (88 of 437 in the recorded runs), not on the whole die.
-- Throughput on rows of 8 nonzeros, with the whole witness loaded before each pass, is 0.8266 nonzeros per lane per cycle in ``cqe`` (run 020) and 0.8230 at 0.833 ns in the bench, above the target of 0.8. Rows of 12 reach 0.86, but rows of 3 only about 0.32, because the combine unit takes one row every two cycles at four lanes.
+- Throughput on rows of 8 nonzeros, with the whole witness loaded before each pass, is 0.8266 nonzeros per lane per cycle in ``cqe`` and 0.8230 in ``cqe_fast`` at 0.833 ns (run 021), above the target of 0.8. Rows of 12 reach 0.86, but rows of 3 only about 0.32, because the combine unit takes one row every two cycles at four lanes.
 - In ``cqe_fast`` the inbound link binds the rate: it carries at most 0.859 nonzeros per lane per core cycle on nonzero beats alone, and witness beats share it. A pass meets 0.8 only with at least 6.74 nonzeros for each witness element sent on the link (2.9 in ``cqe``). The workload uses 97.6% of the link at 1.2 GHz.
 - The outbound link carries one beat every ``fab_clk`` cycle when each credit is returned in the cycle after its beat, and the decoder writes at most one status beat every two ``core_clk`` cycles (0.48 beats a ``fab_clk`` cycle at 0.952 ns). One result leaves per pass, so neither limits throughput.
-- Hold inside the block is judged with the block alone, one corner at a time. With the mended RTL ``cqe`` keeps +10.4 ps and ``cqe_compact`` +10.1 ps at FF in their recorded sign-off, and ``cqe_fast`` +9.8 ps in a sign-off run limited to slack and electrical (run 020); in release 1.3 the levels kept +6.5 ps (``cqe_fast``) to +9.2 ps. Flat timing of the chip top, with every block's netlist and SPEF loaded, can read internal hold a few ps worse than the block alone; no flat session of a chip top has been run here, so the size of that loss for this block is not measured.
+- Hold inside the block is judged with the block alone, one corner at a time. With the mended RTL the levels keep +9.8 ps (``cqe_fast`` and ``cqe_fast_eco1``) to +10.4 ps (``cqe`` and ``cqe_eco1``) at FF in the recorded sign-off (run 021); in release 1.3 the levels kept +6.5 ps (``cqe_fast``) to +9.2 ps. Flat timing of the chip top, with every block's netlist and SPEF loaded, can read internal hold a few ps worse than the block alone; no flat session of a chip top has been run here, so the size of that loss for this block is not measured.

@@ -553,7 +553,7 @@ ceil(R/L) <= ACC_BANKS + ROW_FIFO_DEPTH = 9 must hold at the smallest L, which i
 Throughput
 ==========
 
-The target is 0.8 nonzeros per lane per core cycle, sustained on uniformly random columns, for mean rows of at least 8 nonzeros. The workload run of the testbench measures it on rows of 8. It writes a configuration with m = 4096, q = 1 and one multiset of degree 2 (matrices 0 and 1) and the whole table, and then three times the whole witness of 4,096 elements in one WITNESS packet of 512 beats, a POINT and 4,096 rows of eight nonzeros (four of matrix 0 and four of matrix 1) on columns drawn uniformly from 0 to 4095. ``FIGURE nz_per_lane_cycle`` is the nonzeros of the three passes per lane and per core cycle from the transfer of the first POINT header to the arrival of the last result, so the witness loads of the second and third passes are inside the window. It is 0.8266 in the recorded sign-off of ``cqe`` (run 020), and the bench gives 0.8230 at 0.833 ns.
+The target is 0.8 nonzeros per lane per core cycle, sustained on uniformly random columns, for mean rows of at least 8 nonzeros. The workload run of the testbench measures it on rows of 8. It writes a configuration with m = 4096, q = 1 and one multiset of degree 2 (matrices 0 and 1) and the whole table, and then three times the whole witness of 4,096 elements in one WITNESS packet of 512 beats, a POINT and 4,096 rows of eight nonzeros (four of matrix 0 and four of matrix 1) on columns drawn uniformly from 0 to 4095. ``FIGURE nz_per_lane_cycle`` is the nonzeros of the three passes per lane and per core cycle from the transfer of the first POINT header to the arrival of the last result, so the witness loads of the second and third passes are inside the window. It is 0.8266 in the recorded sign-off of ``cqe`` and 0.8230 in that of ``cqe_fast`` at 0.833 ns (run 021).
 
 The same run then prints ``FIGURE nz_per_lane_cycle_rows12`` for rows shaped like R1CS (t = 3, four nonzeros a matrix, 12 a row): three passes of 4,096 rows with the whole witness loaded before each, counted from the first inbound beat to the arrival of the last result. It is 0.8609 in the same run. A second run with rows of 3 nonzeros prints its own figure.
 
@@ -666,7 +666,7 @@ The change takes 41 scan flops, about 60 cells for the counter, its increment an
 Clocks and chains
 -----------------
 
-Every new register is a scan flop (``SDFHx1``, RVT or LVT) on an ungated ``core_clk`` leaf net of the clock tree that already clocks one of the status register's flops (``stat_valid``, ``stat_code``, ``stat_count``, ``stat_header``). A flop on a gated leaf, such as the configuration registers' ``config_clk``, would never load, since its gate does not open with a status, and one on a ``fab_clk`` leaf would be an unsynchronized crossing. The leaf nets and their buffers stay in place, and each takes at most 12 new sinks, so that its slew and skew move little. The new flops form one run in a chain among 4 to 15, between two neighbouring flops of that chain that are both on ungated ``core_clk`` leaves, chosen as the pair nearest to the new flops. The ECO stage chose chain 12 for ``cqe_eco1`` and chain 10 for ``cqe_fast_eco1``, each with four leaves of 12, 12, 12 and 5 new sinks. The run is ordered by leaf, and by position from the first neighbour on inside each leaf, as the released chains are, because a shift path between two leaves needs a hold buffer far more often than one inside a leaf (a third of the released chains' links between leaves against 0.4% inside one). That chain grows from 1,345 to 1,386 flops, a balance of 0.970 against the 10% target. No new flop may stand next to a ``fab_clk`` flop or the lockup latch, so that no shift path crosses clocks and no scan input of a new flop is a ``fab_clk`` path in ``func``. The ECO stage checks each new flop's clock net, the absence of a gate between it and ``core_clk``, and its two chain neighbours, and stops on any other.
+Every new register is a scan flop (``SDFHx1``, RVT or LVT) on an ungated ``core_clk`` leaf net of the clock tree that already clocks one of the status register's flops (``stat_valid``, ``stat_code``, ``stat_count``, ``stat_header``). A flop on a gated leaf, such as the configuration registers' ``config_clk``, would never load, since its gate does not open with a status, and one on a ``fab_clk`` leaf would be an unsynchronized crossing. The leaf nets and their buffers stay in place, and each takes at most 12 new sinks, so that its slew and skew move little. The new flops form one run in a chain among 4 to 15, between two neighbouring flops of that chain that are both on ungated ``core_clk`` leaves, chosen as the pair nearest to the new flops. On the layouts of the mended RTL the ECO stage chose chain 13 for ``cqe_eco1`` and chain 12 for ``cqe_fast_eco1``, each with four leaves of 12, 12, 12 and 5 new sinks (run 021). The run is ordered by leaf, and by position from the first neighbour on inside each leaf, as the released chains are, because a shift path between two leaves needs a hold buffer far more often than one inside a leaf (a third of the released chains' links between leaves against 0.4% inside one). That chain grows from 1,388 to 1,429 flops, a balance of 0.971 against the 10% target. No new flop may stand next to a ``fab_clk`` flop or the lockup latch, so that no shift path crosses clocks and no scan input of a new flop is a ``fab_clk`` path in ``func``. The ECO stage checks each new flop's clock net, the absence of a gate between it and ``core_clk``, and its two chain neighbours, and stops on any other.
 
 Timing
 ------
@@ -875,7 +875,7 @@ The 426 ports keep release 1.1's order from west to east and its layer (M5), spr
 Power, clocks and chains
 ------------------------
 
-The supply grid, the macro power figures and the clock tree are those of ``cqe``: LVT tree buffers, each SRAM's clock brought to the registers' mean arrival, and the ``fab_clk`` tree on the fabric port alone. The static drop limit of 3% is shared with the chip top. At the same power in a smaller core the drop rises from 0.91% to about 0.96% by the plan's scaling, and to 0.97% in the recorded run (run 019), and the integration notes give the chip top what the level's own figure leaves. The 16 chains are rebuilt by the released scripts, balanced within 10% (1,347 or 1,348 flops each in run 018), with ECO 1's 41 registers among the ``core_clk`` flops, and chain 3 keeps its lockup latch from ``fab_clk`` to ``core_clk``. The clock trees come out longer than in ``cqe``, since the fabric port and the lanes are spread over a lower band: the mean ``fab_clk`` insertion delay is 226.3 ps at SS against 196.1 ps, and the link budgets count from it.
+The supply grid, the macro power figures and the clock tree are those of ``cqe``: LVT tree buffers, each SRAM's clock brought to the registers' mean arrival, and the ``fab_clk`` tree on the fabric port alone. The static drop limit of 3% is shared with the chip top. At the same power in a smaller core the drop rises from 0.91% to about 0.96% by the plan's scaling, to 0.97% in the recorded run of release 1.3 (run 019), and to 0.98% with the mended RTL (run 021), and the integration notes give the chip top what the level's own figure leaves. The 16 chains are rebuilt by the released scripts, balanced within 10% (1,390 or 1,391 flops each in run 021), with ECO 1's 41 registers among the ``core_clk`` flops, and chain 3 keeps its lockup latch from ``fab_clk`` to ``core_clk``. The clock trees come out longer than in ``cqe``, since the fabric port and the lanes are spread over a lower band: the mean ``fab_clk`` insertion delay is 214.1 ps at SS against 201.2 ps in the layouts of the mended RTL (run 021), and the link budgets count from it.
 
 Against cqe_eco1
 ----------------
