@@ -53,3 +53,8 @@ cqe_fast_eco1,020-credit-and-banks,9915410,final (ECO stage),9.8,150.2,0,10.3,,0
 cqe,020-credit-and-banks,c3f714f,sign-off (recorded),49.2,,0,10.4,0,0,15423,67.6,runs/020-credit-and-banks.rst
 cqe_fast,020-credit-and-banks,9915410,sign-off (slack and electrical only),22.6,,0,9.8,,,,67.5,runs/020-credit-and-banks.rst
 cqe_compact,020-credit-and-banks,c3f714f,sign-off (recorded),70.1,,0,10.1,0,0,15453,70.9,runs/020-credit-and-banks.rst
+cqe_fast,021-recorded-signoff,92a437c,sign-off (recorded),22.6,,0,9.8,0,0,15619,67.5,runs/021-recorded-signoff.rst
+cqe_fast_eco1,021-recorded-signoff,92a437c,sign-off (recorded),21.4,,0,9.8,0,0,15652,,runs/021-recorded-signoff.rst
+cqe_eco1,021-recorded-signoff,92a437c,sign-off (recorded),49.2,,0,10.4,0,0,15456,,runs/021-recorded-signoff.rst
+cqe_compact,021-recorded-signoff,92a437c,sign-off (recorded),70.1,,0,10.1,0,0,15453,70.9,runs/021-recorded-signoff.rst
+cqe,021-recorded-signoff,92a437c,sign-off (recorded),49.2,,0,10.4,0,0,15423,67.6,runs/021-recorded-signoff.rst

@@ -31,48 +31,51 @@ cqe_compact,setup_slack_ns,0.070115
 cqe_compact,synth_cells,74490
 cqe_compact,timed_endpoints,92170
 cqe_compact,wire_length_um,652840
-cqe_eco1,bench_nz_per_lane_cycle,0.8426
+cqe_eco1,bench_nz_per_lane_cycle,0.8266
+cqe_eco1,bench_nz_per_lane_cycle_rows12,0.8609
 cqe_eco1,bench_nz_per_lane_cycle_short,0.3232
-cqe_eco1,cell_area_um2,15117.7
+cqe_eco1,cell_area_um2,15455.8
 cqe_eco1,core_area_um2,29794.5
 cqe_eco1,die_area_um2,41150.6
 cqe_eco1,excepted_endpoints,1612
 cqe_eco1,exceptions,17
-cqe_eco1,hold_slack_ns,0.009197
+cqe_eco1,hold_slack_ns,0.010386
 cqe_eco1,max_delays_ns,0.909
 cqe_eco1,period_ns,0.952
-cqe_eco1,power_mw,175.704
-cqe_eco1,setup_slack_ns,0.035268
-cqe_eco1,synth_cells,73383
-cqe_eco1,timed_endpoints,89374
-cqe_eco1,wire_length_um,667719
-cqe_fast,bench_nz_per_lane_cycle,0.8387
-cqe_fast,bench_nz_per_lane_cycle_short,0.3203
-cqe_fast,cell_area_um2,15214.7
+cqe_eco1,power_mw,176.768
+cqe_eco1,setup_slack_ns,0.049204
+cqe_eco1,synth_cells,74490
+cqe_eco1,timed_endpoints,92170
+cqe_eco1,wire_length_um,709185
+cqe_fast,bench_nz_per_lane_cycle,0.823
+cqe_fast,bench_nz_per_lane_cycle_rows12,0.8567
+cqe_fast,bench_nz_per_lane_cycle_short,0.3201
+cqe_fast,cell_area_um2,15618.8
 cqe_fast,core_area_um2,29794.5
 cqe_fast,die_area_um2,41150.6
 cqe_fast,excepted_endpoints,1612
 cqe_fast,exceptions,17
-cqe_fast,hold_slack_ns,0.006542
+cqe_fast,hold_slack_ns,0.00975
 cqe_fast,max_delays_ns,0.833
 cqe_fast,period_ns,0.833
-cqe_fast,power_mw,191.437
-cqe_fast,setup_slack_ns,0.023481
-cqe_fast,synth_cells,76805
-cqe_fast,timed_endpoints,89210
-cqe_fast,wire_length_um,661271
-cqe_fast_eco1,bench_nz_per_lane_cycle,0.8387
-cqe_fast_eco1,bench_nz_per_lane_cycle_short,0.3203
-cqe_fast_eco1,cell_area_um2,15246.5
+cqe_fast,power_mw,192.79
+cqe_fast,setup_slack_ns,0.022566
+cqe_fast,synth_cells,77125
+cqe_fast,timed_endpoints,92006
+cqe_fast,wire_length_um,653909
+cqe_fast_eco1,bench_nz_per_lane_cycle,0.823
+cqe_fast_eco1,bench_nz_per_lane_cycle_rows12,0.8567
+cqe_fast_eco1,bench_nz_per_lane_cycle_short,0.3201
+cqe_fast_eco1,cell_area_um2,15652.4
 cqe_fast_eco1,core_area_um2,29794.5
 cqe_fast_eco1,die_area_um2,41150.6
 cqe_fast_eco1,excepted_endpoints,1612
 cqe_fast_eco1,exceptions,17
-cqe_fast_eco1,hold_slack_ns,0.006687
+cqe_fast_eco1,hold_slack_ns,0.00975
 cqe_fast_eco1,max_delays_ns,0.833
 cqe_fast_eco1,period_ns,0.833
-cqe_fast_eco1,power_mw,191.521
-cqe_fast_eco1,setup_slack_ns,0.023481
-cqe_fast_eco1,synth_cells,76215
-cqe_fast_eco1,timed_endpoints,89374
-cqe_fast_eco1,wire_length_um,665138
+cqe_fast_eco1,power_mw,192.884
+cqe_fast_eco1,setup_slack_ns,0.021393
+cqe_fast_eco1,synth_cells,77971
+cqe_fast_eco1,timed_endpoints,92170
+cqe_fast_eco1,wire_length_um,658819
