@@ -12,7 +12,7 @@ The routed layout of `cqe_compact`, drawn by `make flow-picture-final CQE_AREA=c
 
 ## Status
 
-**The mend of the inbound credit and of the rate on rows of 8 is on main, and is not yet a release.** Every level is built from the mended RTL (commit 75b0869): an inbound credit returns only when the decoder consumes its beat, `core_rst_n` alone keeps every beat whose credit has not returned, to be parsed after the reset, and each lane has five accumulator banks. Rows of 8 nonzeros on uniformly random columns, with the whole witness loaded before each of three passes, now run at 0.8266 nonzeros per lane per cycle at 0.952 ns (0.7945 before) and 0.8230 at 0.833 ns in the bench (0.7916 before), and the testbench checks both faults. Every level was laid out again: `cqe`, `cqe_fast` and `cqe_compact` from synthesis, the ECO levels by the ECO stage on the new layouts of `cqe` and `cqe_fast` (run 020). No script or patch of an earlier ECO became unneeded: ECO 1's stage and patch set build the ECO levels on the new layouts. `make signoff --record` from a clean checkout of commit c3f714f with an empty `build/` gave SIGNOFF PASS for `cqe` (29 checks passed, faults 10 of 10, goals 3 of 3; its lock check had nothing to compare in that checkout, and `signoff lock` passes in the project). It went on in the same build for `cqe_compact`, which gave SIGNOFF PASS with 30 checks passed, faults 11 of 11 and goals 2 of 2 (die 39,023 um2, rows of 8 at 0.8266). The whole run of `cqe_eco1` started after it and had not ended at this landing; its own checks passed. `cqe_fast`'s floorplan check failed in that run (68.0% at placement against its band of 66% +/- 2), so the speed grade now places as `cqe_compact` does (commit 4a641ca, 67.5%). `cqe_fast` and `cqe_fast_eco1` are laid out and pass their floorplan checks, and `cqe_fast` passed the sign-off's slack and electrical checks, but neither has had a whole sign-off run with the mended RTL, so the mend is not signed off for them. No release run has been made on the mended RTL. Release 1.3 (commit c9f44e4) stays the last release, and it and every earlier release carry both faults.
+**The mend of the inbound credit and of the rate on rows of 8 is on main and signed off for every level, and is not yet a release.** Every level is built from the mended RTL (commit 75b0869): an inbound credit returns only when the decoder consumes its beat, `core_rst_n` alone keeps every beat whose credit has not returned, to be parsed after the reset, and each lane has five accumulator banks. Rows of 8 nonzeros on uniformly random columns, with the whole witness loaded before each of three passes, now run at 0.8266 nonzeros per lane per cycle at 0.952 ns (0.7945 before) and 0.8230 at 0.833 ns (0.7916 before), and the testbench checks both faults. Every level was laid out again: `cqe`, `cqe_fast` and `cqe_compact` from synthesis, the ECO levels by the ECO stage on the new layouts of `cqe` and `cqe_fast` (run 020). No script or patch of an earlier ECO became unneeded: ECO 1's stage and patch set build the ECO levels on the new layouts. `make signoff --record` of all five levels from a clean checkout of commit 92a437c, with an empty `build/`, the locked files beside the checkout and no step by hand, gave SIGNOFF PASS for every level (run 021): `cqe` with 30 checks passed, faults 10 of 10 and goals 3 of 3; `cqe_fast` with 30, faults 10 of 10 and goals 3 of 3; `cqe_eco1` and `cqe_fast_eco1` with 31 each, frozen 11 of 11, faults 12 of 12 and goals 7 of 7; and `cqe_compact` with 30, faults 11 of 11 and goals 2 of 2 (die 39,023 um2). Every own check passed in the same command. The speed grade places as `cqe_compact` does (commit 4a641ca), since the stock placement put it at 68.0%, over its band of 66% +/- 2 (run 020). No release run has been made on the mended RTL. Release 1.3 (commit c9f44e4) stays the last release, and it and every earlier release carry both faults.
 
 **Release 1.3 is commit c9f44e4**, with the level `cqe_compact`, signed off in the recorded run and in its release run on c9f44e4. Commit c9f44e4 adds to the recorded commit 2942847 only the records, documents, tools notes and the layout picture, none of which the layout reads. It is the function of `cqe_eco1` (the released RTL with ECO 1's patch set) laid out afresh in a die of 220.32 x 177.12 um, 39,023 um2 against the goal of at most 39,100 um2 and 5.2% below release 1.1's 41,150.6 um2, at 70.0% utilization at placement (its own band of 70% +/- 2) with every region of the placed rows under 76% (south band 75.0%). The first routed layout of its settings met setup at SS by +39.9 ps and hold at FF by +10.7 ps with no router violation (run 018, commit 73a6a16). The recorded run (`make signoff --record` of all five levels from a clean checkout of 2942847 with an empty `build/`, one command with no step by hand, 05:58 to 10:25, run 019) gave SIGNOFF PASS for `cqe_compact`, 30 checks passed, faults 11 of 11, goals 2 of 2 (die 39,023.1 um2, 0.8426 nonzeros per lane per cycle), nothing pending, with setup +58.7 ps at SS, hold +7.9 ps at FF, 0.97% of static drop and 175.9 mW, and SIGNOFF PASS again for `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1` with every figure of release 1.2 unchanged in `runs/signoff.csv`. Its release run (`signoff run --release` on c9f44e4 in the recorded build, run 019) gave SIGNOFF PASS, 31 checks passed, faults 11 of 11, goals 2 of 2 and record 17 of 17, every figure equal to the recorded run's, nothing open. The release runs of `cqe`, `cqe_fast`, `cqe_eco1` and `cqe_fast_eco1` on c9f44e4 passed too, each with the record check equal to the recorded run's figures (run 019), so every level of release 1.3 is signed off at release on its commit. Cell area was recovered by 1.5% at placement (global placement without its timing-driven buffering), not the 3% that the plan counted on: synthesis already builds the smallest cells and gave nothing back at any setting, and the final layout is 0.3% larger than the trial's (run 018). `make handoff CQE_AREA=compact` builds its hand-off set, and doc/integration.rst says what changes for the chip top.
 
@@ -22,19 +22,18 @@ The routed layout of `cqe_compact`, drawn by `make flow-picture-final CQE_AREA=c
 
 Closed for both levels in releases 1.1 to 1.3: every target of the specification below, the outline goal of each level's locked limits, the scan chain balance (16 chains within 0.1% through one lockup latch), and a planted fault for each of the project's own checks. `cqe_fast` drops into release 1.0's outline: its die, LEF abstract and pin order equal release 1.0's byte for byte, and the floorplan check holds every pin to them. The grade needed no RTL change: the layout of release 1.0's RTL at 0.833 ns met setup, and its only misses were hold at FF at one lane's SRAM write-data pins, which the new clock tree cleared (runs 010 and 011). Nothing stands in `tb/pending`, the project's list of open sign-off items.
 
-CI runs all five configurations: a dry run of `.ci/run` on a clean clone of 6b68a35 with an empty HOME passed 28 of 28 steps in 25.3 minutes (run 019), and CI's own run on the landing of 18f7b5f passed in 1,619 s (27.0 minutes); four configurations took 15.2 minutes in run 017.
+CI runs all five configurations: a dry run of `.ci/run` on a clean clone of 6b68a35 with an empty HOME passed 28 of 28 steps in 25.3 minutes (run 019), and CI's own run on the landing of 18f7b5f passed in 1,619 s (27.0 minutes); four configurations took 15.2 minutes in run 017. CI's own run on the landing of 92a437c, the mended RTL, passed in 2,285 s (38.1 minutes).
 
 Since release 1.0, for both levels: the standalone SDC is written for each mode and corner and checked at each corner, the constraints are read again once the lockup latch exists, the gather's assertion waits while a reset port is asserted (the four-state `both_resets` runs from random starts 3, 4 and 5 pass), the table SRAM's model holds every enabled cycle to the schedule, and the clock tree uses LVT buffers with each SRAM's clock brought to the registers' mean.
 
 Open or weak, and written down:
-- The mended RTL is not released, and `cqe_fast` and `cqe_fast_eco1` have had no whole sign-off run with it: the recorded run found `cqe_fast` over its utilization band, and the speed grade's new placement settings came after it (run 020). Their layouts pass the floorplan check, and `cqe_fast` passed a sign-off run limited to slack and electrical. Release 1.3 (c9f44e4) and every earlier release carry both faults that the mend removes.
-- The recorded run of `cqe` had no lock beside its checkout, so its lock check was not applicable; `signoff lock` in the project passes, and the later runs of run 020 compared the lock.
+- The mended RTL is signed off in the recorded run (run 021) and is not released: no release run has been made on it. Release 1.3 (c9f44e4) and every earlier release carry both faults that the mend removes.
 - A lane's bank tag has three bits for five banks, and the RTL reads the banks' flags and sums at the tag, so the unused codes read as x. The equivalence proofs of synthesis and layout take an x of the RTL as a don't-care, which their pass line names; with x free they gave no answer.
 - The bench's waiting-header rounds allow a credit of the waiting beats up to four fabric cycles before the result beat, a window of its own that the documents do not give. On the mended RTL none came before the result.
 - `cqe_compact` is denser where it counts: the south band stands at 75.3% at placement (the floorplan check fails above 76%) and at 78.6% in the final layout. At the channel mouths the global route overflows M2 (120%) and M4 (117%) in one gcell each between banks 6 and 7 and M4 in one gcell between banks 8 and 9, and M6 (117%) in two gcells over bank 8, and the router ends with no violation (run 020). Later ECOs on this level have less room than on the released ones.
 - The cell area of `cqe_compact` was recovered by 1.5% at placement, against the 3% that the plan counted on, and its final layout of run 018 was 0.3% larger than that of its first trial. Synthesis gave nothing back at any setting that was tried, since it already builds the smallest cell of each function, and no layout lever but global placement without timing-driven buffering gained without a cost (run 018). The speed grade now places the same way.
-- Rows of 8 reach 0.8266 nonzeros per lane per cycle in `cqe` (run 020) and 0.8230 at 0.833 ns in the bench, 3% and 2.9% above the target. Rows of 3 reach 0.32, because the combine unit takes one row every two cycles at four lanes. The target holds for rows of 8 or more.
-- In `cqe_fast` the inbound link binds the rate at 1.2 GHz, so a pass reaches 0.8 nonzeros per lane per cycle only with at least 6.74 nonzeros for each witness element sent (2.9 for `cqe`). Its setup margin is the thinnest: +22.6 ps at SS in the limited sign-off run (run 020).
+- Rows of 8 reach 0.8266 nonzeros per lane per cycle in `cqe` and 0.8230 in `cqe_fast` at 0.833 ns (run 021), 3% and 2.9% above the target. Rows of 3 reach 0.32, because the combine unit takes one row every two cycles at four lanes. The target holds for rows of 8 or more.
+- In `cqe_fast` the inbound link binds the rate at 1.2 GHz, so a pass reaches 0.8 nonzeros per lane per cycle only with at least 6.74 nonzeros for each witness element sent (2.9 for `cqe`). Its setup margin is the thinnest: +22.6 ps at SS (run 021).
 - The release run of `cqe_fast` on release 1.2's commit was not run (run 017). Its release runs on release 1.1's commit (run 014) and on release 1.3's commit (run 019) passed.
 - The ECO's netlist edit matches nets by simulation signatures, which can take a released net for a patched one in a state that the patterns never make. It did so once (run 015), and the register-by-register proof against the patched synthesis caught it. That proof holds `scan_en` at 0 and cuts the lockup latch with its output tied low, and the synthesized netlist is proven equal to the patched RTL in a second step.
 - The floorplan check of an ECO level judges its final layout, so it takes off the cells that the released flow added after placement and holds each scan enable net to 64 loads or to its released load.
@@ -46,50 +45,51 @@ Open or weak, and written down:
 - The bench and the reference model were both written from the interface, so a shared misreading would not show. The four-state check covers both resets at their minimum length only.
 - The standalone SDC files are exact only at their own corner, and a chip-top session that times several corners against one SDC cannot use them.
 - The specification's section on `cqe_compact` compares its layout with `cqe_eco1`'s in the figures of runs 018 and 019, made before the mend.
-- CI was not run as a dry run on the mended RTL. The model's tests and cases, the ECO model's cases, and CI's synthesis, proof and layout steps of `cqe_fast` with CI's thread count passed in a clean clone (run 020); the other levels' layout checks ran in the recorded build.
+- CI was not run as a dry run on this machine on the mended RTL. CI's own run on the landing of 92a437c passed in 2,285 s.
 - The testbench's Verilator build takes about 15 minutes, since every test is compiled into one function.
 
 ## Targets and results
 
-Figures come from the run and commit named in each cell, for the mended RTL. The records are in `runs/`, and `runs/signoff.csv` holds the recorded figures of `cqe` and `cqe_compact` from run 020 and of the other levels from run 019.
+Figures come from the run and commit named in each cell, for the mended RTL. The records are in `runs/`, and `runs/signoff.csv` holds the recorded figures of every level from run 021.
 
 | Target | Specification | `cqe` | `cqe_fast` | `cqe_compact` |
 |---|---|---|---|---|
-| Core clock | 1.05 GHz (0.952 ns) for `cqe` and `cqe_compact`, 1.2 GHz (0.833 ns) for `cqe_fast`, at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +49.2 ps (sign-off, run 020, c3f714f) | setup slack +22.6 ps in a sign-off run limited to slack and electrical (run 020, 9915410); no whole sign-off | setup slack +70.1 ps (sign-off, run 020, c3f714f) |
-| Fabric clock | 1.1 GHz (0.909 ns), asynchronous | met, inside the same slack figure (run 020) | met in the limited run (run 020) | met, inside the same slack figure (run 020) |
-| Crossings | bounded by 0.909 ns (`cqe`) or 0.833 ns (`cqe_fast`) | met (run 020) | not signed off | met (run 020) |
-| Hold | 10 ps uncertainty, every corner and mode | +10.4 ps at FF (run 020) | +9.8 ps at FF in the same limited run (run 020) | +10.1 ps at FF (run 020) |
-| Scan shift | 100 MHz | setup +448 ps, hold +10.4 ps at FF (run 020) | not signed off | setup +491 ps, hold +10.1 ps at FF (run 020) |
-| Link budgets | 400 ps in, 450 ps out, from the mean clock arrival | met, port skew at most 10.6 ps (run 020) | met in the slack check (run 020) | met, port skew at most 11.5 ps (run 020) |
-| Threshold flavours | no SLVT in any netlist or the routed database | 0 SLVT; 16.0% LVT (hand-off Vt mix, run 020) | 0 SLVT; 35.6% LVT (run 020) | 0 SLVT; 35.4% LVT (run 020) |
-| Outline | rectangle 1.25 wide to 1 high, 66% utilization; `cqe_fast` in release 1.0's outline; `cqe_compact` a die of at most 39,100 um2 at its own band | die 226.80 x 181.44 um (41,150.6 um2), 67.6% at placement (floorplan check, run 020) | the same die, 67.5% at placement (floorplan check, run 020) | die 220.32 x 177.12 um (39,023.1 um2), 70.9% at placement against its band of 70% +/- 2, every region under 76% (south band 75.3%, run 020) |
-| Pins | both links on the south edge; `cqe_fast` in release 1.0's pin order; `cqe_compact` in release 1.1's order | every pin on M5 on the south edge, LEF and pin order as committed (floorplan check, run 020) | LEF and pin order as release 1.0's, byte for byte (run 020) | release 1.1's order and layer at the places of its own abstract (run 020) |
-| Layers | signals M1 to M7, M8 and M9 supply only | met (sign-off routing check, run 020) | met (floorplan check, run 020) | met (run 020) |
-| Static IR drop | at most 3% per rail | 0.91% (6.4 mV), an estimate (run 020) | not run | 0.98% (6.8 mV), an estimate (run 020) |
-| Throughput | at least 0.8 nonzeros per lane per cycle | 0.8266 on rows of 8, 0.8609 on rows of 12, 0.3232 on rows of 3 (run 020) | 0.8230 on rows of 8 and 0.8567 on rows of 12 in the bench; not signed off | 0.8266 on rows of 8, 0.8609 on rows of 12, 0.3232 on rows of 3 (run 020) |
-| Size | about 85,000 instances, 25 SRAM macros | 82,450 placed cells without fill and taps, 25 macros; 74,746 synthesized (run 020) | not signed off | 82,262 placed cells without fill and taps, 25 macros; 74,490 synthesized (run 020) |
-| Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,388 to 1,389 flops, shifted end to end (scan-shift check, run 020) | 16 chains of 1,388 to 1,389 flops (floorplan check, run 020) | 16 chains of 1,390 to 1,391 flops with ECO 1's flops among them, shifted end to end (scan-shift check, run 020) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded, 29 checks passed, faults 10 of 10, goals 3 of 3 (run 020, c3f714f); no release run | no whole sign-off of the mended RTL; release 1.3's level signed off at release (run 019, c9f44e4) | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, goals 2 of 2 (die 39,023 um2, 0.8266) (run 020, c3f714f); no release run |
-| Power | none given | 176.7 mW at TT on the workload (run 020) | not run | 177.4 mW at TT on the workload (run 020) |
+| Core clock | 1.05 GHz (0.952 ns) for `cqe` and `cqe_compact`, 1.2 GHz (0.833 ns) for `cqe_fast`, at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +49.2 ps (sign-off, run 021) | setup slack +22.6 ps (sign-off, run 021) | setup slack +70.1 ps (sign-off, run 021) |
+| Fabric clock | 1.1 GHz (0.909 ns), asynchronous | met, inside the same slack figure (run 021) | met, inside the same slack figure (run 021) | met, inside the same slack figure (run 021) |
+| Crossings | bounded by 0.909 ns (`cqe`) or 0.833 ns (`cqe_fast`) | met (run 021) | met (run 021) | met (run 021) |
+| Hold | 10 ps uncertainty, every corner and mode | +10.4 ps at FF (run 021) | +9.8 ps at FF (run 021) | +10.1 ps at FF (run 021) |
+| Scan shift | 100 MHz | setup +447.8 ps, hold +10.4 ps at FF (run 021) | setup +427.9 ps, hold +9.8 ps at FF (run 021) | setup +490.7 ps, hold +10.1 ps at FF (run 021) |
+| Link budgets | 400 ps in, 450 ps out, from the mean clock arrival | met, port skew at most 10.6 ps (run 021) | met, port skew at most 6.1 ps (run 021) | met, port skew at most 7.7 ps (run 021) |
+| Threshold flavours | no SLVT in any netlist or the routed database | 0 SLVT; 16.0% LVT (hand-off Vt mix, run 021) | 0 SLVT; 35.6% LVT (hand-off Vt mix, run 021) | 0 SLVT; 35.4% LVT (hand-off Vt mix, run 021) |
+| Outline | rectangle 1.25 wide to 1 high, 66% utilization; `cqe_fast` in release 1.0's outline; `cqe_compact` a die of at most 39,100 um2 at its own band | die 226.80 x 181.44 um (41,150.6 um2), 67.6% at placement (floorplan check, run 021) | the same die, 67.5% at placement (floorplan check, run 021) | die 220.32 x 177.12 um (39,023.1 um2), 70.9% at placement against its band of 70% +/- 2, every region under 76% (south band 75.3%, run 021) |
+| Pins | both links on the south edge; `cqe_fast` in release 1.0's pin order; `cqe_compact` in release 1.1's order | every pin on M5 on the south edge, LEF and pin order as committed (floorplan check, run 021) | LEF and pin order as release 1.0's, byte for byte (run 021) | release 1.1's order and layer at the places of its own abstract (run 021) |
+| Layers | signals M1 to M7, M8 and M9 supply only | met (sign-off routing check, run 021) | met (sign-off routing check, run 021) | met (sign-off routing check, run 021) |
+| Static IR drop | at most 3% per rail | 0.91% (6.4 mV), an estimate (run 021) | 0.96% (6.7 mV), an estimate (run 021) | 0.98% (6.8 mV), an estimate (run 021) |
+| Throughput | at least 0.8 nonzeros per lane per cycle | 0.8266 on rows of 8, 0.8609 on rows of 12, 0.3232 on rows of 3 (run 021) | 0.8230 on rows of 8, 0.8567 on rows of 12, 0.3201 on rows of 3 (run 021) | 0.8266 on rows of 8, 0.8609 on rows of 12, 0.3232 on rows of 3 (run 021) |
+| Size | about 85,000 instances, 25 SRAM macros | 82,450 placed cells without fill and taps, 25 macros; 74,746 synthesized (run 021) | 85,324 placed cells without fill and taps, 25 macros; 77,125 synthesized (run 021) | 82,262 placed cells without fill and taps, 25 macros; 74,490 synthesized (run 021) |
+| Scan | full scan, 16 chains balanced within 10% | 16 chains of 1,388 to 1,389 flops, shifted end to end (scan-shift check, run 021) | 16 chains of 1,388 to 1,389 flops, shifted end to end (scan-shift check, run 021) | 16 chains of 1,390 to 1,391 flops with ECO 1's flops among them, shifted end to end (scan-shift check, run 021) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS recorded, 30 checks passed, faults 10 of 10, goals 3 of 3 (run 021, 92a437c); no release run | SIGNOFF PASS recorded, 30 checks passed, faults 10 of 10, goals 3 of 3 (run 021, 92a437c); no release run | SIGNOFF PASS recorded, 30 checks passed, faults 11 of 11, goals 2 of 2 (die 39,023 um2, 0.8266) (run 021, 92a437c); no release run |
+| Power | none given | 176.7 mW at TT on the workload (run 021) | 192.8 mW at TT on the workload (run 021) | 177.4 mW at TT on the workload (run 021) |
 
 The size is counted as sign-off's placed cells, the standard cells of the routed block without fill and tap cells, so scan flops, clock-tree buffers and repair buffers count. The locked cell limit of each sign-off configuration is a ceiling at twice that size, not the target.
 
-The power figure is the sign-off's total on the workload at TT. The sign-off adds the requirements' stated macro power (2.0 mW for each 256x32 macro and 3.0 mW for each 256x64 and 128x64 macro, 59.0 mW for the 25) to each macro's own Liberty power at the workload's activity, and reports the sum as the macros' power. Of `cqe`'s 175.6 mW, 42.2 mW are in the standard cells, 74.4 mW in the macros by their Liberty views, and 59.0 mW the stated figure; `cqe_fast` has 47.9 mW, 84.5 mW and 59.0 mW of its 191.4 mW. Release 1.0's 176.8 mW split the same way into 43.4, 74.4 and 59.0 mW.
+The power figure is the sign-off's total on the workload at TT. The sign-off adds the requirements' stated macro power (2.0 mW for each 256x32 macro and 3.0 mW for each 256x64 and 128x64 macro, 59.0 mW for the 25) to each macro's own Liberty power at the workload's activity, and reports the sum as the macros' power. Of `cqe`'s 176.7 mW (run 021), 43.2 mW are in the standard cells, 74.5 mW in the macros by their Liberty views, and 59.0 mW the stated figure; `cqe_fast` has 49.4 mW, 84.4 mW and 59.0 mW of its 192.8 mW. Release 1.0's 176.8 mW split the same way into 43.4, 74.4 and 59.0 mW.
 
 The RTL is shared by every level, and last changed at commit 75b0869: the inbound credit on consumption and five accumulator banks a lane.
 
 ### ECO levels
 
-Figures of the mended RTL (run 020). The ECO levels keep the outline, pins and pin order of their released levels.
+Figures of the mended RTL (run 021). The ECO levels keep the outline, pins and pin order of their released levels.
 
 | Target | `cqe_eco1` | `cqe_fast_eco1` |
 |---|---|---|
-| Core clock, setup slack at SS | +36.9 ps at 0.952 ns in the ECO stage's extraction (run 020, c3f714f); the whole sign-off run had not ended at this landing | +9.8 ps at 0.833 ns in the ECO stage's extraction (run 020); no whole sign-off |
-| Hold at FF, every mode | +11.0 ps in the ECO stage's extraction (run 020) | +10.3 ps in the ECO stage's extraction (run 020) |
-| Frozen layout: cells added, removed, resized, moved; nets rerouted | 98 gates removed and 41 flops added by the edit (frozen table of run 020); the whole run's frozen check had not ended at this landing | 92 gates removed and 41 flops added by the edit; not judged by the sign-off |
+| Core clock, setup slack at SS | +49.2 ps at 0.952 ns (sign-off, run 021) | +21.4 ps at 0.833 ns (sign-off, run 021) |
+| Hold at FF, every mode | +10.4 ps (run 021) | +9.8 ps (run 021) |
+| Frozen layout: cells added, removed, resized, moved; nets rerouted | 332, 98, 0, 0; 720 (frozen 11 of 11, run 021) | 327, 92, 0, 0; 726 (frozen 11 of 11, run 021) |
 | LEF abstract and pin order | equal to release 1.1's byte for byte | equal to release 1.1's byte for byte |
-| Scan | 41 new flops in one chain between core_clk flops (new-flop check, run 020) | the same (run 020) |
-| Sign-off | the whole sign-off of the mended RTL started at 04:36 in run 020 and had not ended at this landing; its own checks (floorplan, routed layout, scan shift, four-state, gated clocks, new flops, frozen table) passed; release 1.3's level signed off at release (run 019, c9f44e4) | no whole sign-off of the mended RTL; release 1.3's level signed off at release (run 019, c9f44e4) |
+| Scan | 41 new flops in one chain between core_clk flops (new-flop check, run 021) | the same (run 021) |
+| Static IR drop, power at TT | 0.91%, 176.8 mW (run 021) | 0.96%, 192.9 mW (run 021) |
+| Sign-off | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, goals 7 of 7 (run 021, 92a437c); no release run | SIGNOFF PASS recorded, 31 checks passed, frozen 11 of 11, faults 12 of 12, goals 7 of 7 (run 021, 92a437c); no release run |
 
 ## Build and test
 
