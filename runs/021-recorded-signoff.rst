@@ -125,12 +125,13 @@ Sign-off figures
      - 0.8230, 0.8567, 0.3201
      - 0.8266, 0.8609, 0.3232
 
-The speed grade's setup margin is the thinnest of the five, on the product path of the combine unit at SS; its hold at FF is the scan input into the fabric port's inbound data register. The ECO levels' setup figures are their released levels' worst paths, with the ECO's own logic inside them. The ECO levels' frozen checks allowed only the edit's changes: 98 removed gates and 41 new flops in ``cqe_eco1`` (332 cells added, 0 resized, 0 moved, 720 nets rerouted) and 92 removed gates and 41 new flops in ``cqe_fast_eco1`` (327 cells added, 0 resized, 0 moved, 726 nets rerouted).
+The speed grade's setup margin is the thinnest of the five, on the product path of the combine unit at SS; its hold at FF is the scan input into the fabric port's inbound data register. ``cqe_eco1``'s worst setup path and slack are ``cqe``'s, in the lane multiplier; ``cqe_fast_eco1``'s is ``cqe_fast``'s path in the combine unit, with 1.2 ps less slack. The ECO levels' frozen checks allowed only the edit's changes: 98 removed gates and 41 new flops in ``cqe_eco1`` (332 cells added, 0 resized, 0 moved, 720 nets rerouted) and 92 removed gates and 41 new flops in ``cqe_fast_eco1`` (327 cells added, 0 resized, 0 moved, 726 nets rerouted).
 
-Every figure of ``cqe`` and ``cqe_compact`` equals that of their recorded runs in run 020 (commit c3f714f), whose layouts the same settings rebuild; ``cqe``'s lock check, not applicable in that run, passed here (3 of 3). ``cqe_fast`` keeps the setup and hold of its limited run in run 020 (+22.6 ps, +9.8 ps), and the ECO levels' sign-off setup is 12.3 ps (``cqe_eco1``) and 11.6 ps (``cqe_fast_eco1``) better than the ECO stage's own extraction gave.
+Every recorded figure of ``cqe`` and ``cqe_compact`` in ``runs/signoff.csv`` equals that of their recorded runs in run 020 (commit c3f714f); ``cqe``'s lock check, not applicable in that run, passed here (3 of 3). ``cqe_fast`` keeps the setup and hold of its limited run in run 020 (+22.6 ps, +9.8 ps), and the ECO levels' sign-off setup is 12.3 ps (``cqe_eco1``) and 11.6 ps (``cqe_fast_eco1``) better than the ECO stage's own extraction gave.
 
 Not run
 -------
 
 - Release runs of any level on the mended RTL. Release 1.3 (commit c9f44e4) stays the last release.
+- The commits after 92a437c change only documents and records, which no stage of the layout reads; no level was run on them.
 - A dry run of ``.ci/run`` on this machine on the mended RTL. CI's own run on the landing of 92a437c passed in 2,285 s.
