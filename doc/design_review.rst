@@ -58,7 +58,7 @@ The last column names the testbench run (``+test=NAME``) or other check that cov
    * - R9
      - R1CS with 3 nonzeros a row at L = 4 needs 1.07 rows a cycle. The combine unit took 0.5 with its single table port, and the two accumulator banks about 0.62 per lane.
      - medium
-     - The combine unit is sized with the lanes at L/8 rows a cycle. The target is stated for mean rows of at least 8 nonzeros, the workload measures rows of 8 and of 12, and a run with rows of 3 prints its own figure. The requirement's condition on columns is unchanged.
+     - The combine unit is sized with the lanes at L/8 rows a cycle. The target is stated for rows of at least 8 nonzeros each, the workload measures rows of 8 and of 12, and a run with rows of 3 prints its own figure. The requirement's condition on columns is unchanged.
      - ``workload``, ``short_rows``
    * - R10
      - An RVT SDFHx1 at SS takes 118 ps from clock to output and 36 ps of setup, 154 ps against 100 planned, and the unshared clock tree loses about 15 ps to derate. About 690 ps is left for logic, not 720.

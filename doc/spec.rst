@@ -553,7 +553,7 @@ ceil(R/L) <= ACC_BANKS + ROW_FIFO_DEPTH = 9 must hold at the smallest L, which i
 Throughput
 ==========
 
-The target is 0.8 nonzeros per lane per core cycle, sustained on uniformly random columns, for mean rows of at least 8 nonzeros. The workload run of the testbench measures it on rows of 8. It writes a configuration with m = 4096, q = 1 and one multiset of degree 2 (matrices 0 and 1) and the whole table, and then three times the whole witness of 4,096 elements in one WITNESS packet of 512 beats, a POINT and 4,096 rows of eight nonzeros (four of matrix 0 and four of matrix 1) on columns drawn uniformly from 0 to 4095. ``FIGURE nz_per_lane_cycle`` is the nonzeros of the three passes per lane and per core cycle from the transfer of the first POINT header to the arrival of the last result, so the witness loads of the second and third passes are inside the window. It is 0.8266 in the recorded sign-off of ``cqe`` and 0.8230 in that of ``cqe_fast`` at 0.833 ns (run 021).
+The target is 0.8 nonzeros per lane per core cycle, sustained on uniformly random columns, for rows of at least 8 nonzeros each. The workload run of the testbench measures it on rows of 8. It writes a configuration with m = 4096, q = 1 and one multiset of degree 2 (matrices 0 and 1) and the whole table, and then three times the whole witness of 4,096 elements in one WITNESS packet of 512 beats, a POINT and 4,096 rows of eight nonzeros (four of matrix 0 and four of matrix 1) on columns drawn uniformly from 0 to 4095. ``FIGURE nz_per_lane_cycle`` is the nonzeros of the three passes per lane and per core cycle from the transfer of the first POINT header to the arrival of the last result, so the witness loads of the second and third passes are inside the window. It is 0.8266 in the recorded sign-off of ``cqe`` and 0.8230 in that of ``cqe_fast`` at 0.833 ns (run 021).
 
 The same run then prints ``FIGURE nz_per_lane_cycle_rows12`` for rows shaped like R1CS (t = 3, four nonzeros a matrix, 12 a row): three passes of 4,096 rows with the whole witness loaded before each, counted from the first inbound beat to the arrival of the last result. It is 0.8609 in the same run. A second run with rows of 3 nonzeros prints its own figure.
 

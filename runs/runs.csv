@@ -58,3 +58,4 @@ cqe_fast_eco1,021-recorded-signoff,92a437c,sign-off (recorded),21.4,,0,9.8,0,0,1
 cqe_eco1,021-recorded-signoff,92a437c,sign-off (recorded),49.2,,0,10.4,0,0,15456,,runs/021-recorded-signoff.rst
 cqe_compact,021-recorded-signoff,92a437c,sign-off (recorded),70.1,,0,10.1,0,0,15453,70.9,runs/021-recorded-signoff.rst
 cqe,021-recorded-signoff,92a437c,sign-off (recorded),49.2,,0,10.4,0,0,15423,67.6,runs/021-recorded-signoff.rst
+cqe,022-mixed-rows,d1e29b8,bench (workload on rows of mixed length),,,,,,,,,runs/022-mixed-rows.rst

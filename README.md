@@ -32,7 +32,7 @@ Open or weak, and written down:
 - The bench's waiting-header rounds allow a credit of the waiting beats up to four fabric cycles before the result beat, a window of its own that the documents do not give. On the mended RTL none came before the result.
 - `cqe_compact` is denser where it counts: the south band stands at 75.3% at placement (the floorplan check fails above 76%) and at 78.6% in the final layout. At the channel mouths the global route overflows M2 (120%) and M4 (117%) in one gcell each between banks 6 and 7 and M4 in one gcell between banks 8 and 9, and M6 (117%) in two gcells over bank 8, and the router ends with no violation (run 020). Later ECOs on this level have less room than on the released ones.
 - The cell area of `cqe_compact` was recovered by 1.5% at placement, against the 3% that the plan counted on, and its final layout of run 018 was 0.3% larger than that of its first trial. Synthesis gave nothing back at any setting that was tried, since it already builds the smallest cell of each function, and no layout lever but global placement without timing-driven buffering gained without a cost (run 018). The speed grade now places the same way.
-- Rows of 8 reach 0.8266 nonzeros per lane per cycle in `cqe` and 0.8230 in `cqe_fast` at 0.833 ns (run 021), 3% and 2.9% above the target. Rows of 3 reach 0.32, because the combine unit takes one row every two cycles at four lanes. The target holds for rows of 8 or more.
+- Rows of 8 reach 0.8266 nonzeros per lane per cycle in `cqe` and 0.8230 in `cqe_fast` at 0.833 ns (run 021), 3% and 2.9% above the target. Rows of 3 reach 0.32, because the combine unit takes one row every two cycles at four lanes. The target holds for rows of 8 or more. Rows of mixed length with shorter rows among them fall below the target, and rows of 1 to 15 nonzeros reach about 0.78 (run 022).
 - In `cqe_fast` the inbound link binds the rate at 1.2 GHz, so a pass reaches 0.8 nonzeros per lane per cycle only with at least 6.74 nonzeros for each witness element sent (2.9 for `cqe`). Its setup margin is the thinnest: +22.6 ps at SS (run 021).
 - The release run of `cqe_fast` on release 1.2's commit was not run (run 017). Its release runs on release 1.1's commit (run 014) and on release 1.3's commit (run 019) passed.
 - The ECO's netlist edit matches nets by simulation signatures, which can take a released net for a patched one in a state that the patterns never make. It did so once (run 015), and the register-by-register proof against the patched synthesis caught it. That proof holds `scan_en` at 0 and cuts the lockup latch with its output tied low, and the synthesized netlist is proven equal to the patched RTL in a second step.
